@@ -1,0 +1,184 @@
+Cavite-RCOR design review
+=========================
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the clock
+and power plans, and the design's own hazards. A second reading covered stream
+framing after resets, the configuration crossing and the peak tracker's start.
+Each finding below gives the failing case, its severity, the fix (or the
+reason for none) and the test or run that covers it. The status column says
+whether that test has been run and passed on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 14 8
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - RV-01
+     - high
+     - Input readies that stay high after beat 1,023 let the next pair's
+       first beats in about 8,400 cycles early, so with sources always valid
+       every pair after the first takes about 17,900 cycles from first beat
+       to result.
+     - Readies are registers driven from a beat count. They fall on the edge
+       that takes beat 1,023 and stay low until both tiles' banks can be
+       written again.
+     - bench ``workload`` (tile_cycles over all pairs), ``stalls``
+       (assertion: no beat outside a load window)
+     - open
+   * - RV-02
+     - high
+     - A registered ``res_ready`` reloads the result register one edge late,
+       so with ``res_ready`` held high each result is sent twice.
+     - ``res_valid`` and ``res_data`` are register outputs and ``res_ready``
+       drives the hold and clear directly.
+     - bench ``stalls`` (one beat per pair, ``res_ready`` high and random)
+     - open
+   * - RV-03
+     - high
+     - A toggle handshake reset on one side only: after a reset of one domain
+       the core runs defaults or reset values depending on whether an odd or
+       even number of writes came before, and a bank read in flight is
+       acknowledged with the reset value.
+     - Each side takes the other's reset through a synchronizer and keeps its
+       handshake state cleared while either is in reset. Every command
+       carries the register file's contents. An access in flight is repeated
+       after the reset.
+     - bench ``resets`` (one and two earlier writes, each reset at its
+       minimum length in every cycle of a transfer)
+     - open
+   * - RV-04
+     - high
+     - A one-cycle ``cfg_ack`` with a request held until the ack is seen
+       repeats the write and acknowledges twice.
+     - Four-phase handshake: ``cfg_ack`` is held until ``cfg_req`` falls and
+       no new request is taken before ``cfg_req`` is seen low.
+     - bench ``regs`` (fastest legal rate, one acknowledge per request)
+     - open
+   * - RV-05
+     - medium
+     - The conjugate of W64^16 is (0, +32768), which does not fit 16 bits,
+       so negating the stored value multiplies by -j in 944 of the inverse's
+       5,120 butterflies and moves the peak.
+     - The conjugate is taken inside the multiplier by the signs of its cross
+       terms, in the model and the RTL alike.
+     - lane unit test (inverse mode, index 16), bench ``fullscale``
+       (impulse set)
+     - open
+   * - RV-06
+     - medium
+     - Unframed streams: a core reset alone in mid-tile makes every later
+       tile straddle two real tiles.
+     - ``meas_first`` and ``ref_first`` mark beat 0 and a tile starts only on
+       a first beat.
+     - bench ``framing``
+     - open
+   * - RV-07
+     - medium
+     - The top-bit rule keeps parts, not magnitudes, below 2^14, so a
+       twiddled difference can saturate on a legal tile (bins 0 to 31 at
+       0x3FFF3FFF, bins 32 to 63 at 0xC000C000).
+     - No change to the rule, which the requirements fix. Saturation is the
+       specified outcome and is counted in the model and in SAT_COUNT.
+     - model test, bench ``fullscale`` (saturate set)
+     - open
+   * - RV-08
+     - medium
+     - Sizing by cell count alone could pick three lanes, which the four-bank
+       map cannot serve, or one lane, which misses the cycle goal.
+     - ``LANES`` is 1 or 2, checked at elaboration. Cells are counted as logic
+       cells, buffers and ties aside.
+     - per-unit count of the first synthesis; elaboration with ``LANES`` = 3
+       fails
+     - open
+   * - RV-09
+     - medium
+     - The SRAM's input hold time (about 0.85 ns slow, 0.34 ns fast) against
+       about 0.3 ns of slice clock-to-output: with balanced clocks 416 SRAM
+       inputs miss hold and need about 830 delay cells in the slice rows.
+     - Each SRAM clock is brought about 0.9 ns ahead of its slice registers,
+       and tie cells are shared and placed clear of the slice rows.
+     - after the clock tree: min-delay report to the SRAM pins at both
+       corners, hold-buffer count, slice check
+     - not built yet
+   * - RV-10
+     - medium
+     - The size ceiling of 62,000 cells allows a netlist three times the
+       estimate.
+     - No change. The size is held by the per-unit count and the sizing rule,
+       and no logic is added to reach a size.
+     - per-unit count of the first synthesis
+     - open
+   * - RV-11
+     - low
+     - A new result landing between the two halves of a 64-bit read tears it.
+     - Reading RESULT_LO copies the high half into a holding register.
+     - bench ``regs``
+     - open
+   * - RV-12
+     - low
+     - The plan's cycle table did not add up.
+     - Corrected. With L = 10 the total is 9,439 cycles, 361 below the limit.
+     - bench ``workload``
+     - open
+   * - RV-13
+     - high
+     - After a core reset alone, the streams can stay paired one tile apart:
+       the measurement source is in mid-tile while the reference source
+       waits at beat 0, so the core correlates M8 with R7, then M9 with R8,
+       and every later result looks normal but is wrong.
+     - After a core reset the core is disarmed and both readies stay low
+       until a START, which you give after bringing both sources to beat 0
+       of the same pair. A framing event also abandons the pair and disarms
+       the core.
+     - bench ``framing``
+     - open
+   * - RV-14
+     - high
+     - The first pair after a core reset alone runs with the reset-default
+       configuration, because the resent configuration arrives after the
+       first beat.
+     - The core keeps no configuration of its own: every command carries the
+       register file's contents, and no pair starts before a START command
+       has arrived with them.
+     - bench ``resets``
+     - open
+   * - RV-15
+     - high
+     - A core reset that clears the response toggle can reach clk_cfg one
+       cycle before the reset does, and is taken as a completed access with
+       cleared data.
+     - The received toggle passes one register more than the received reset,
+       and the reset has priority. Crossing data sits in transfer registers
+       with no reset.
+     - cdc unit test, bench ``resets``
+     - open
+   * - RV-16
+     - medium
+     - Nothing sets the peak window at the start of a new scan, so a window
+       left at the far end of the fiber tracks noise.
+     - The centre is (0, 0) after a core reset, and LOAD_CENTRE sets CENTRE
+       as the centre of the next pair that starts loading.
+     - bench ``centre``
+     - open
+   * - RV-17
+     - medium
+     - A first bit in mid-tile had no defined effect, and one reading splices
+       two tiles into one result.
+     - A first bit in mid-tile is a framing event: it is counted, the pair is
+       abandoned and the core is disarmed, so no spliced result is sent.
+     - bench ``framing`` (first bit at several beats, including 1,023)
+     - open
+
+The reading also found these parts of the plan sound: the bank map is a
+bijection and conflict-free in all passes, the product pass, aligned peak
+groups and formatter writes (a model test enumerates every access); forward
+decimation in frequency and the bit-reversed-input inverse give 1,024 times
+the circular cross-correlation (a model test compares with floating point);
+the lane uses 10 of the 12 allowed edges.

@@ -1,0 +1,436 @@
+Cavite-RCOR design plan
+=======================
+
+Cavite-RCOR is the two-dimensional Rayleigh correlator of an OFDR strain
+interrogator, built in IHP SG13G2 at 133 MHz. It takes a measurement tile and
+a reference tile, each 64 spectral bins by 16 fiber segments of complex Q1.15
+samples, takes both two-dimensional FFTs, multiplies the measurement spectrum
+by the conjugate of the reference spectrum, transforms the product back, and
+reports the correlation peak with fractional coordinates on a 64-bit result
+stream. The peak's bin coordinate gives the spectral shift and its segment
+coordinate the fiber elongation.
+
+The block is one flat level, ``rcor``, with eight 256x32 two-port SRAMs and
+about 31,000 logic cells. Because the level is flat, sign-off timing is flat
+timing: every path from port to register, register to register and register to
+SRAM pin is timed in one netlist with its extracted parasitics, and no timing
+model of a sub-block is used.
+
+The ports, the register map and what you see at them are given in the
+interface specification (Cavite-RCOR interface, all sections). This document
+gives the arithmetic, the memory map, the schedule, the resets and the
+physical plan, fully enough to build a bit-exact model from.
+
+Number formats
+--------------
+
+A sample is a 32-bit word with the real part in bits 31:16 and the imaginary
+part in bits 15:0. Each part is a two's-complement Q1.15 number, so the part
+``p`` stands for ``p / 32768``.
+
+A part *uses the top bit* when its bit 14 differs from its bit 15, which is
+the case exactly when the part lies outside [-16384, 16383].
+
+Every right shift in this document is arithmetic, so ``x >> n`` is the floor
+of ``x / 2^n``. *Rounding half up* by ``n`` bits is ``(x + 2^(n-1)) >> n``.
+*Saturation* clamps a value to [-32768, 32767]. Each real or imaginary part
+that is clamped counts as one saturation.
+
+Sample addresses and the bank map
+---------------------------------
+
+Beat ``n`` of a tile (0 to 1,023) is segment ``n / 64``, bin ``n % 64``, and
+its sample address is ``a = n``, so ``a[9:6]`` is the segment and ``a[5:0]``
+the bin.
+
+Tile M (measurement) is held in banks M0 to M3 and tile R (reference) in
+banks R0 to R3. The sample at address ``a`` is in bank ``{b1, b0}`` of its
+tile, at word ``a[9:2]``, where:
+
+* ``b0`` is the XOR of all ten address bits;
+* ``b1`` is the XOR of the even-numbered bits ``a[0]``, ``a[2]``, ``a[4]``,
+  ``a[6]`` and ``a[8]``.
+
+The map is a bijection, because ``a[0]`` follows from ``b1`` and the word,
+and then ``a[1]`` from ``b0``. Addresses that differ only in bits ``2k`` and
+``2k+1`` fall in four different banks, which is what keeps every pass free of
+bank conflicts.
+
+Twiddle table
+-------------
+
+The table holds W64^k = exp(-2 pi j k / 64) for k = 0 to 31, each part
+rounded to the nearest integer of ``32768 * cos`` and ``-32768 * sin`` and
+then saturated. No entry lies on a rounding tie. Entry 0 is therefore
+(32767, 0), and entry 16 is (0, -32768). A conjugate twiddle is never
+stored: the multiplier takes it by the signs of its cross terms, because the
+conjugate of entry 16 does not fit 16 bits.
+
+Complex multiply
+----------------
+
+For ``d = (dr, di)`` and ``w = (wr, wi)``, each part a 16-bit signed value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Real sum
+     - Imaginary sum
+     - Rounding
+   * - twiddle
+     - ``dr*wr - di*wi``
+     - ``dr*wi + di*wr``
+     - half up by 15 bits
+   * - conjugate twiddle
+     - ``dr*wr + di*wi``
+     - ``di*wr - dr*wi``
+     - half up by 15 bits
+   * - product (``d`` from M, ``w`` from R)
+     - ``dr*wr + di*wi``
+     - ``di*wr - dr*wi``
+     - half up by 16 bits
+
+The sums are exact. Each part is rounded as shown and then saturated.
+
+The butterfly
+-------------
+
+A pass on address bit ``p`` of a tile pairs each address ``a`` whose bit ``p``
+is 0 with ``a + 2^p``, 512 pairs in all. With ``u`` the sample at ``a`` and
+``v`` the sample at ``a + 2^p``, each part is processed as follows:
+
+* If the pass halves: ``s = (u + v + 1) >> 1`` and ``e = (u - v + 1) >> 1``,
+  and ``e`` is then saturated. It can reach +32768 only for ``u = 32767`` and
+  ``v = -32768``, and that clamp counts as a saturation.
+* Otherwise: ``s = u + v`` and ``e = u - v``. These cannot leave the 16-bit
+  range, because a pass that does not halve follows a pass (or a load) whose
+  outputs all lie in [-16384, 16383].
+
+The pass writes ``s`` back to ``a`` and ``mul(e, W64^k)`` to ``a + 2^p``, in
+twiddle mode for a forward pass and in conjugate twiddle mode for an inverse
+pass. Apart from that one case of ``e``, only the multiplier can saturate.
+
+Twiddle index
+^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Bin bit ``p`` (0 to 5)
+     - Segment bit ``p`` (6 to 9)
+   * - forward
+     - ``a[p-1:0] << (5 - p)``
+     - ``a[p-1:6] << (11 - p)``
+   * - inverse
+     - ``rev(a[5:p+1]) << p``
+     - ``rev(a[9:p+1]) << (p - 4)``
+
+``rev`` reverses the order of the bits in its field, and an empty field
+(``p = 0`` for a forward bin pass, ``p = 6`` for a forward segment pass,
+``p = 5`` and ``p = 9`` for an inverse pass) is 0. Every index is below 32.
+
+Passes and exponents
+--------------------
+
+Each tile has an exponent, and each tile has a *top-bit record*, which is set
+when any part written by its last step used the top bit.
+
+1. Load. Both tiles are written in beat order. Each tile's exponent is 0 and
+   its record covers the samples loaded.
+2. Forward transform, 20 passes in the order M5, R5, M4, R4, M3, R3, M2, R2,
+   M1, R1, M0, R0, M9, R9, M8, R8, M7, R7, M6, R6 (tile and bit ``p``). This
+   is radix-2 decimation in frequency, in place. A pass halves exactly when
+   its tile's record is set, and its tile's exponent then steps by one. The
+   pass then replaces the record with its own. After the 20 passes, each tile
+   holds its spectrum with both indices bit-reversed within their fields.
+3. Product pass. For every address ``k``, ``M[k]`` is replaced by
+   ``mul(M[k], R[k])`` in product mode. The product pass always halves (its
+   rounding is by 16 bits), so the product's exponent is ``eM + eR + 1``.
+   Tile M's record is then that of the products.
+4. Inverse transform, 10 passes on tile M in the order M0, M1, ..., M9, with
+   conjugate twiddles and the same halving rule. Its input is in bit-reversed
+   order, so its output is in natural order. The number of inverse passes that
+   halved is ``eI``.
+
+Tile M then holds the circular cross-correlation surface
+``c[t] = sum over n of m[n + t] * conj(r[n])`` (indices modulo 64 in the bin
+field and modulo 16 in the segment field, and ``m``, ``r`` and ``c`` in
+integer parts), scaled by ``2^-(eM + eR + 1 + eI) / 32``, with the rounding
+and saturation above. The factor 1/32 is the 1,024 gain of the unscaled
+inverse against the 2^-15 of the product's Q1.15 scaling.
+The result reports ``E = eM + eR + 1 + eI`` (1 to 31).
+
+A tile that is a copy of the other, shifted by ``(ts, tb)``, gives its peak at
+segment ``ts`` and bin ``tb``.
+
+Peak tracker
+------------
+
+The tracker keeps a centre ``(cs, cb)``, a segment and a bin. After a core
+reset the centre is (0, 0). A load-centre command sets it for the next tile
+pair (interface specification, control register).
+
+Magnitude squared is ``P = re^2 + im^2``, an exact 32-bit unsigned value.
+
+Window
+  16 bins by 4 segments: segments ``cs - 2`` to ``cs + 1`` and bins
+  ``cb - 8`` to ``cb + 7``, both modulo their field. The peak is the largest
+  ``P`` in the window. Of equal values, the first in the order of segment
+  offset (-2 to +1) and then bin offset (-8 to +7) is taken.
+
+Neighbours
+  ``P`` at bins ``pb - 1`` and ``pb + 1`` of the peak's segment and at
+  segments ``ps - 1`` and ``ps + 1`` of the peak's bin, modulo their fields.
+  They may lie outside the window.
+
+Parabola fit
+  For each axis, with ``y-``, ``y0`` and ``y+`` the lower neighbour, the peak
+  and the upper neighbour, ``N = y- - y+`` and ``D = 2*y0 - y- - y+`` are
+  exact signed values. If ``D <= 0`` the fraction ``F`` is 0. Otherwise
+  ``Q = 128`` when ``|N| >= D`` and ``Q = floor(128*|N| / D)`` when not, and
+  ``F = -Q`` for ``N > 0``, ``F = Q`` for ``N <= 0``. ``F / 256`` is the
+  fitted offset ``(y- - y+) / (2*(y- - 2*y0 + y+))``, truncated toward zero
+  to 8 fractional bits and held to half a bin.
+
+Coordinates
+  The bin coordinate is ``(pb*256 + Fb) mod 2^14`` and the segment
+  coordinate ``(ps*256 + Fs) mod 2^12``, unsigned with 8 fractional bits.
+
+The peak ``(ps, pb)`` becomes the centre for the next tile pair.
+
+Result word
+^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:32
+     - ``P`` at the peak
+   * - 31
+     - saturated: some part of this pair was saturated
+   * - 30:26
+     - exponent ``E``
+   * - 25:12
+     - bin coordinate
+   * - 11:0
+     - segment coordinate
+
+Engine and schedule
+-------------------
+
+Two butterfly lanes (``LANES`` = 2; 1 is accepted by the RTL, which gives
+about 17,700 cycles a tile pair) each take one pair a cycle. In a pass on bit
+``p``, lane 0 takes the pair at ``x`` and lane 1 the pair at ``x XOR 2^q``,
+where ``q = p XOR 1``. The four addresses differ only in bits ``p`` and ``q``,
+so they lie in the four banks of the tile, and the writes go back to the same
+four banks through port B while port A reads. In the product pass, lane 0
+takes ``M[k]`` and ``R[k]`` (banks ``b`` of both tiles, one column) and lane 1
+takes ``M[k XOR 1]`` and ``R[k XOR 1]`` (banks ``b XOR 3``, the other side).
+The peak tracker reads groups of four bins that differ in address bits 1:0,
+one from each bank of tile M.
+
+Lane pipeline
+^^^^^^^^^^^^^
+
+Edges are counted from the sequencer's read-address register. The pass
+latency L, from that register to the edge on which the bank takes the write,
+is 10 cycles, against the limit of 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Placed
+   * - 0
+     - read address
+     - sequencer, centre
+   * - 1
+     - bank read address (port A)
+     - bank slice, at the address pins
+   * - 2
+     - the bank samples the address
+     - bank
+   * - 3
+     - read data, registered at once
+     - bank slice, at the DOUT pins
+   * - 4
+     - lane input, after bank selection
+     - lane
+   * - 5
+     - sum and difference, halved if the pass halves
+     - lane
+   * - 6
+     - partial products
+     - lane
+   * - 7
+     - products added, rounded and saturated
+     - lane
+   * - 8
+     - lane output
+     - lane
+   * - 9
+     - write data and write address, after bank selection
+     - bank slice, at the DIN pins
+   * - 10
+     - the bank takes the write
+     - bank
+
+Cycle budget
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Load both tiles in parallel
+     - 1,024 + 3
+   * - 20 forward passes, M and R alternating, so that one tile drains while
+       the other is read
+     - 20 x 256 + L = 5,130
+   * - Product pass, two products a cycle
+     - 512 + L = 522
+   * - 10 inverse passes, each waiting for the last to drain
+     - 10 x (256 + L) = 2,660
+   * - Peak search, neighbours, fits and result register
+     - at most 100
+   * - Total, first accepted beat to result beat
+     - at most 9,439, against the limit of 9,800
+
+A forward pass on one tile starts 512 cycles after the last one on the same
+tile, so that tile's writes (L cycles after its last read) and its top-bit
+record are complete before it is read again. The next tile pair's load starts
+as soon as the peak tracker has read its last sample of tile M, so the fits
+and the result word overlap the next load. If the result register is still
+full when a result is ready, the result waits in the peak tracker, and the
+next pair's peak search waits for it. No result is lost or overwritten.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Uncertainty (hold, setup)
+   * - ``clk_core``
+     - 7.518 ns
+     - 40 ns
+     - 0.05 ns, 0.23 ns
+   * - ``clk_cfg``
+     - 20 ns, asynchronous to ``clk_core``
+     - 40 ns
+     - 0.05 ns, 0.6 ns
+
+In ``func`` mode ``scan_mode`` and ``scan_enable`` are 0. In ``shift`` mode
+both are 1, both clocks run at 25 MHz and four scan chains shift. In
+``scan_mode`` the reset synchronizers are bypassed and every clock gate is
+enabled by ``scan_enable``.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. Each domain also receives the other's reset
+through a reset synchronizer of its own clock, so it sees the other domain
+enter reset at once and leave it two to three of its own cycles after the
+release.
+
+Reset of the core alone
+  ``rst_core_n`` clears every register of the clk_core domain: the core is
+  disarmed, ``meas_ready``, ``ref_ready`` and ``res_valid`` are low, a result
+  word not yet taken is lost, the counters, the last result and the centre
+  are cleared, and the crossing's core side is cleared. The SRAM contents are
+  kept. On the clk_cfg side, the register file keeps its contents. An access
+  that needs the core waits without an acknowledge until the core is out of
+  reset, and is then carried out from the start. An access that was in flight
+  when the reset came is repeated in the same way, so its acknowledge and
+  read data always come from the core after the reset. After the release the
+  core stays disarmed, with both ready outputs low, until a start command.
+
+Reset of the register side alone
+  ``rst_cfg_n`` clears the register file to its reset values, drops
+  ``cfg_ack`` and ends any access in progress without an acknowledge. The
+  requester must raise ``cfg_req`` again after the reset (or hold it, in
+  which case it is taken once the reset has ended). The core keeps running,
+  with the armed state, pair count and centre that earlier commands set. A
+  request the core was serving is abandoned and its answer is discarded.
+
+Both resets
+  Each side keeps its handshake state cleared while either domain is in
+  reset, so both restart from the same state.
+
+Minimum reset length
+  Each reset must be held low for at least 60 ns, which is three cycles of
+  clk_cfg and eight of clk_core. The assertion itself acts at once in both
+  domains. The length lets every reset synchronizer, in both domains, see the
+  reset at a clock edge, so the handshake registers on both sides are held
+  clear for at least two clk_cfg edges together.
+
+The configuration crossing
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The register file lives in the clk_cfg domain. Every access that needs the
+core makes one round trip: the clk_cfg side loads a request register (kind,
+address, command bits and the whole configuration) and flips a request
+toggle. The core sees the toggle through a two-flop synchronizer, acts on the
+request, loads a response register and flips a response toggle, which reaches
+the clk_cfg side through another two-flop synchronizer. Request and response
+registers have no reset and change only while no handshake is open, so they
+are stable whenever they are sampled. The received toggles pass one register
+more than the received reset, and the reset takes priority, so a toggle that
+a reset cleared is never taken as a completed access.
+
+Because every command carries the register file's contents as they are when
+the command is written, the core always acts on the register file. The core
+keeps no configuration beyond what the last command set.
+
+Floorplan
+---------
+
+The outline is a 4:1 rectangle, long axis east to west. It is fixed at RTL
+freeze from the measured cell area at 52% starting utilization. With the
+trial estimate of about 650,000 um2 of cells and 770,000 um2 of SRAM (eight
+macros of 702.83 x 136.97 um), the core is about 2.7 mm2, roughly 3,300 by
+820 um.
+
+Tile M's banks form the north row in R0 orientation, so that their pins (all
+on the bottom edge, Metal2) face south into the logic. Tile R's banks form
+the south row in MX orientation, facing north. Bank ``b`` sits in column
+``b``, west to east, so each bit of M and R banks of the same index lines up
+in x. Columns 0 and 1 form the west side, served by the west crossbar, and
+columns 2 and 3 the east side. The macros are flush with the north and south
+core edges, with a centre gap between columns 1 and 2 for the engine's
+vertical feed and the port wiring.
+
+The engine's and crossbars' datapath registers are placed by script in bit
+slices. Each bank's address, read data and write data registers sit in a row
+beside the bank's pin edge, bit ``i`` at the x of the bank's ``A_DOUT[i]`` and
+``B_DIN[i]`` pins. The lane registers sit in bit-ordered columns at the
+centre. After routing, no scripted register may sit more than two rows from
+its slice site, and bit order within each slice must hold.
+
+Power, clock and scan
+---------------------
+
+The grid uses Metal1 followpins, Metal5 straps over the SRAMs' upright
+Metal4 supply pins and TopMetal1 straps, which are also the block's supply
+pins. TopMetal2 belongs to the chip grid and is not used, and signals stay at
+or below TopMetal1. Static IR drop is at most 3% on each rail.
+
+The clk_core tree starts at the north-centre pin, with at most eight sinks a
+buffer. The SRAM's input hold time is about 0.85 ns at the slow corner and
+0.34 ns at the fast one, against about 0.3 ns of clock-to-output in a slice
+register, so each SRAM clock is brought about 0.9 ns ahead of its slice
+registers. This also widens the read path, which starts with the SRAM's
+5.3 ns clock-to-output.
+
+Clock gates (``rcor_clock_gate``, around ``sg13g2_slgcp_1``) cover every
+register group with an enable: each lane, each crossbar side, the formatter,
+the peak tracker, the result register and the register file. Four scan chains
+are balanced within 10%, with a lockup latch (``sg13g2_dllrq_1``) wherever a
+chain changes clock, and no chain ends on a synchronizer's first stage.
