@@ -367,7 +367,9 @@ Where requests meet
 
 * A window read and a formatter write to the same bank in one cycle do not
   conflict, since reads use port A and writes port B. If both name the same
-  word, the read returns the old word.
+  word, the word read is not defined, because the SRAM has no collision
+  handling. The write always takes effect. The engine itself never reads and
+  writes one word in the same cycle.
 * START and STOP in one write: STOP wins.
 * A framing event and a STOP in one cycle: the pair is abandoned and the core
   is disarmed.

@@ -100,16 +100,16 @@ A pass on address bit ``p`` of a tile pairs each address ``a`` whose bit ``p``
 is 0 with ``a + 2^p``, 512 pairs in all. With ``u`` the sample at ``a`` and
 ``v`` the sample at ``a + 2^p``, each part is processed as follows:
 
-* If the pass halves: ``s = (u + v + 1) >> 1`` and ``e = (u - v + 1) >> 1``,
-  and ``e`` is then saturated. It can reach +32768 only for ``u = 32767`` and
-  ``v = -32768``, and that clamp counts as a saturation.
+* If the pass halves: ``s = (u + v + 1) >> 1`` and ``e = (u - v + 1) >> 1``.
+  ``e`` can reach +32768, for ``u = 32767`` and ``v = -32768`` only, and the
+  multiplier takes that value exactly.
 * Otherwise: ``s = u + v`` and ``e = u - v``. These cannot leave the 16-bit
   range, because a pass that does not halve follows a pass (or a load) whose
   outputs all lie in [-16384, 16383].
 
 The pass writes ``s`` back to ``a`` and ``mul(e, W64^k)`` to ``a + 2^p``, in
 twiddle mode for a forward pass and in conjugate twiddle mode for an inverse
-pass. Apart from that one case of ``e``, only the multiplier can saturate.
+pass. Only the multiplier can saturate.
 
 Twiddle index
 ^^^^^^^^^^^^^

@@ -90,21 +90,18 @@ def multiply(d, w, mode):
 # butterfly
 
 def butterfly(u, v, w, halve, mode):
-    # Clamp the halved difference: 32767 - (-32768) halves to +32768, the only value past 16 bits.
-    clamps = 0
+    # A halved difference of 32767 and -32768 is +32768, which needs a 17th bit.
+    # The exact value goes to the multiplier and is counted as a wide difference.
     if halve:
         s = ((u[0] + v[0] + 1) >> 1, (u[1] + v[1] + 1) >> 1)
-        real, real_clamped = saturate((u[0] - v[0] + 1) >> 1)
-        imag, imag_clamped = saturate((u[1] - v[1] + 1) >> 1)
-        e = (real, imag)
-        clamps = real_clamped + imag_clamped
+        e = ((u[0] - v[0] + 1) >> 1, (u[1] - v[1] + 1) >> 1)
     else:
         s = (u[0] + v[0], u[1] + v[1])
         e = (u[0] - v[0], u[1] - v[1])
         if not all(PART_MIN <= x <= PART_MAX for x in s + e):
             raise ArithmeticError(f"unhalved butterfly left 16 bits: u={u} v={v}")
     t, saturations = multiply(e, w, mode)
-    return s, t, saturations + clamps, e, clamps
+    return s, t, saturations, e
 
 
 # twiddle index
@@ -173,14 +170,13 @@ def run_pass(tile, p, inverse, coverage=None):
             continue
         b = a | 1 << p
         index = twiddle_index(p, a, inverse)
-        nonzero_difference = samples[a] != samples[b]
-        s, t, count, _, clamps = butterfly(samples[a], samples[b], TWIDDLES[index], halve, mode)
+        s, t, count, e = butterfly(samples[a], samples[b], TWIDDLES[index], halve, mode)
         samples[a] = s
         samples[b] = t
         saturations += count
         record = record or sample_uses_top_bit(s) or sample_uses_top_bit(t)
-        wide_differences += clamps
-        if coverage is not None and nonzero_difference:
+        wide_differences += (e[0] > PART_MAX) + (e[1] > PART_MAX)
+        if coverage is not None and e != (0, 0):
             key = (mode, index)
             coverage[key] = coverage.get(key, 0) + 1
     if halve:
@@ -600,7 +596,7 @@ def execute_schedule(measurement_words, reference_words, centre, schedule, mappi
                 p = (a ^ b).bit_length() - 1
                 w = TWIDDLES[twiddle_index(p, a, operation.kind == "inverse")]
                 mode = CONJUGATE_MODE if operation.kind == "inverse" else TWIDDLE_MODE
-                s, t, count, _, _ = butterfly(read(tile, a), read(tile, b), w, halving[operation.step], mode)
+                s, t, count, _ = butterfly(read(tile, a), read(tile, b), w, halving[operation.step], mode)
                 saturations += count
                 results = [s, t]
             elif operation.kind == "product":
