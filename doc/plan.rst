@@ -389,6 +389,188 @@ Because every command carries the register file's contents as they are when
 the command is written, the core always acts on the register file. The core
 keeps no configuration beyond what the last command set.
 
+Crossing handshake
+^^^^^^^^^^^^^^^^^^
+
+The register file (``rcor_regs``) decides for each access whether it is local
+or needs the core, and the crossing (``rcor_cdc``) carries the core accesses.
+Each side owns one toggle. The clk_cfg side flips the request toggle when it
+loads the request register, and the clk_core side flips the response toggle
+on the edge that loads the response register or issues the command. Each toggle
+reaches the other domain through a two-flop ``rcor_sync`` and one more
+register, and a handshake is open while the request toggle and the received
+response toggle differ. The request and response registers have no reset and
+are loaded only while their direction has no handshake open, so every sample
+taken across the crossing is of a stable word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Reset
+     - Function
+   * - ``request_toggle_q``, ``waiting_q``
+     - clk_cfg
+     - clk_cfg reset, and held clear while the core is in reset
+     - request toggle and open handshake
+   * - ``request_*_q``
+     - clk_cfg
+     - none
+     - kind, address, CTRL bits, CENTRE and TILES, loaded with the flip
+   * - ``u_request_sync``, ``request_seen_q``
+     - clk_core
+     - clk_core reset, and ``request_seen_q`` held clear while clk_cfg is
+       in reset
+     - received request toggle
+   * - ``core_*_q``, ``command_*_q``
+     - clk_core
+     - none
+     - the request taken into the core domain, with the edge that sees it
+   * - ``response_toggle_q``, ``serve_q``, ``command_valid_q``,
+       ``window_request_q``
+     - clk_core
+     - clk_core reset, and held clear while clk_cfg is in reset
+     - service of the request
+   * - ``response_data_q``
+     - clk_core
+     - none
+     - read data, loaded on the edge that flips the response toggle
+   * - ``holding_q``
+     - clk_core
+     - clk_core reset only
+     - high half held by the last RESULT_LO read
+   * - ``u_response_sync``, ``response_seen_q``
+     - clk_cfg
+     - clk_cfg reset, and ``response_seen_q`` held clear while the core is
+       in reset
+     - received response toggle
+   * - ``u_core_alive``, ``u_cfg_alive``
+     - clk_cfg, clk_core
+     - ``rst_core_n``, ``rst_cfg_n``
+     - the other domain's reset, seen at once and released after two to
+       three local edges
+
+The register port inputs go straight to clk_cfg registers, since they come
+with the 11 ns west budget and are held until ``cfg_ack``. CENTRE, TILES and
+the read data register are clock gated, each enabled only by a write to it
+(the read data register by the acknowledge of a read).
+
+Core access, cycle by cycle
+"""""""""""""""""""""""""""
+
+Edges C0 to C8 are clk_cfg edges, C0 being the first to sample ``cfg_req``
+high. K1 to K5 are clk_core edges, K1 being the first after C1 whose first
+synchronizer stage takes the new toggle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - What happens
+   * - C0
+     - ``cfg_req`` is sampled high and the address decoded as a core access.
+   * - C1
+     - The request register is loaded and the request toggle flips.
+   * - K1, K2
+     - The two stages of ``u_request_sync`` take the toggle.
+   * - K3
+     - ``request_seen_q`` takes it, and it now differs from the response
+       toggle.
+   * - K4
+     - The request is captured into ``core_*_q`` and ``command_*_q``.
+   * - K5
+     - A read samples its register into ``response_data_q`` (RESULT_LO also
+       loads ``holding_q``), or a command raises ``command_valid`` for one
+       cycle. The response toggle flips on the same edge.
+   * - C3, C4
+     - The two stages of ``u_response_sync`` take the response toggle.
+   * - C5
+     - ``response_seen_q`` takes it, and ``response_done`` is high until C6.
+   * - C6
+     - ``cfg_ack`` rises and a read loads ``cfg_rdata``.
+   * - C7
+     - The first edge that samples ``cfg_req`` low drops ``cfg_ack``.
+   * - C8
+     - The earliest edge that can take the next request.
+
+K1 falls up to one core period (7.518 ns) after C1. A first stage can miss
+the change only when it lands on a core edge, and then takes it one period
+later, which is still within that range. K5 therefore falls 30.1 to 37.6 ns
+after C1, always inside the cycle before C3 with 2.4 ns to spare, so the
+round trip does not depend on the phase between the clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Register read or command, edge that samples ``cfg_req`` to the edge
+       that raises ``cfg_ack``
+     - 6 clk_cfg cycles, worst case and every case
+   * - Back-to-back core accesses at the fastest legal rate
+     - one every 8 clk_cfg cycles
+   * - Back-to-back local accesses
+     - one every 3 clk_cfg cycles
+   * - Window read
+     - about 6 clk_cfg cycles plus the sequencer's wait
+
+A window read raises ``window_request`` with ``window_addr`` at K5 in place of
+the answer. The sequencer answers once with ``window_done`` and the word, and
+the next core edge loads the response, drops the request and flips the
+response toggle. ``cfg_ack`` follows on the fourth clk_cfg edge after that,
+or the fifth if the first stage misses the change.
+The CTRL bits go to the core as written, and the sequencer applies STOP over
+START.
+
+In the crossing unit testbench (``tests/unit/cdc/run.sh``, seeds 1 to 8, one
+random clock phase each), every register read and command made away from a
+reset took exactly 6 cycles.
+
+Resets
+""""""
+
+Both reset synchronizers assert at once, so each side sees the other domain
+enter reset in the same instant and holds its handshake state clear from its
+next edge. Each received toggle passes one register more than the received
+reset, and the clear has priority, so a toggle changed by a reset is never
+taken as an answer.
+
+Core reset
+  The core side is cleared at once, including the response toggle and
+  ``holding_q``. ``core_alive`` falls in the same instant, and from then on the
+  register file ignores ``response_done``, so an answer that was about to be
+  taken is dropped. The access stays pending with ``cfg_ack`` low. When
+  ``core_alive`` rises, two to three clk_cfg edges after the release, the
+  request is sent again from the start with the register values of that
+  moment. Its acknowledge and read data therefore come from the core after
+  the reset. Local accesses go on as usual throughout.
+
+Register reset
+  ``rst_cfg_n`` clears the register file, ``cfg_ack``, ``cfg_rdata`` and the
+  clk_cfg side of the crossing at once. The core side clears on its next edge,
+  which abandons a command or read that has not been applied yet and drops
+  ``window_request``. The response register is left as it is and is never
+  read. If a RESULT_LO read had been served before the reset, ``holding_q``
+  keeps the high half it took. If you hold ``cfg_req`` through the release,
+  the access is taken on the first clk_cfg edge after the register file
+  leaves reset.
+
+Both resets
+  Each side is held clear by its own reset and by the other's, and both start
+  again with both toggles at 0.
+
+The synchronizer chains themselves are cleared only by their own domain's
+reset. While the other domain is in reset its toggle is 0, and the receiving
+side stays clear until two of its own edges after the release, by which time
+both stages hold 0. This holds for any reset length.
+
+Because the reset synchronizers assert at once, the clear already leads the
+toggle by an edge, and no simulation of this RTL can show the extra register
+at work. It keeps the clear ahead even if the other domain's reset were seen
+a full cycle late, as it would be behind a reset filter or a synchronizer that
+asserts on a clock edge.
+
 Floorplan
 ---------
 

@@ -113,10 +113,12 @@ module rcor_peak (
   logic         take_winner;
   logic         fit_axis_q;
   logic         fit_enable;
+  logic [34:0]  addend;
   logic [34:0]  trial;
   logic [33:0]  curvature_q;
   logic         fraction_negative_q;
-  logic [33:0]  remainder_q;
+  logic [34:0]  remainder_q;
+  logic         remainder_negative_q;
   logic [7:0]   quotient_q;
   logic [8:0]   magnitude;
   logic [8:0]   fraction;
@@ -165,7 +167,7 @@ module rcor_peak (
           end
         end
         STATE_WINDOW: begin
-          if (read_valid_q && read_index_q == LAST_WINDOW_READ) begin
+          if (read_index_q == LAST_WINDOW_READ) begin
             state_q <= STATE_DRAIN;
           end else if (!read_valid_q) begin
             read_valid_q <= 1'b1;
@@ -243,7 +245,7 @@ module rcor_peak (
       pending_index_q[2] <= pending_index_q[1];
       capture_valid_q <= pending_valid_q[2];
       if (pending_valid_q[2]) begin
-        capture_neighbour_q <= !(pending_index_q[2] < FIRST_NEIGHBOUR_READ);
+        capture_neighbour_q <= pending_index_q[2] >= FIRST_NEIGHBOUR_READ;
         capture_index_q <= pending_index_q[2];
         capture_mask_q <= window_mask;
         capture_pick_q <= neighbour_address[pending_index_q[2][1:0]][1:0];
@@ -344,11 +346,11 @@ module rcor_peak (
     end
   end
 
-  // Bring the segment neighbours down once the bin fit is done
+  // Hold the neighbour powers, moving the segment pair down once the bin fit is done
   always_ff @(posedge clk) begin
     power_q[0] <= slot_power[0];
     power_q[1] <= slot_power[1];
-    if (product_active_q && !(product_index_q < FIRST_NEIGHBOUR_READ)) begin
+    if (product_active_q && product_index_q >= FIRST_NEIGHBOUR_READ) begin
       neighbour_power_q[product_index_q[1:0]] <= slot_power[0];
     end else if (state_q == STATE_DIVIDE && divide_step_q == LAST_DIVIDE_STEP) begin
       neighbour_power_q[0] <= neighbour_power_q[2];
@@ -361,7 +363,7 @@ module rcor_peak (
   assign slot0_beats_best = power_candidate_q[0] && (!best_valid_q || power_q[0] > best_power_q);
   assign slot1_beats_best = power_candidate_q[1] && (!best_valid_q || power_q[1] > best_power_q);
   assign winner = slot1_beats_slot0;
-  assign take_winner = slot1_beats_slot0 ? slot1_beats_best : slot0_beats_best;
+  assign take_winner = slot0_beats_best || slot1_beats_best;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -388,21 +390,21 @@ module rcor_peak (
   // Fit a parabola on one axis at a time, bin first, then segment
   assign fit_enable = !curvature_q[33] && curvature_q[32:0] != 33'd0;
 
-  // Divide by restoring steps, the first of which tests |N| >= D
-  assign trial = {1'b0, remainder_q} - {2'd0, curvature_q[32:0]};
+  // Divide without restoring, the first step testing |N| >= D; a negative
+  // remainder adds D at the next step, which gives the restoring quotient.
+  assign addend = {35{!remainder_negative_q}} ^ {2'd0, curvature_q[32:0]};
+  assign trial = remainder_q + addend + {34'd0, !remainder_negative_q};
 
   always_ff @(posedge clk) begin
     if (state_q == STATE_COLLECT || state_q == STATE_SETUP) begin
       curvature_q <= {1'b0, best_power_q, 1'b0} - {2'd0, neighbour_power_q[0]} - {2'd0, neighbour_power_q[1]};
       fraction_negative_q <= neighbour_power_q[0] > neighbour_power_q[1];
-      remainder_q <= {2'd0, neighbour_power_q[0] > neighbour_power_q[1] ? neighbour_power_q[0] - neighbour_power_q[1] : neighbour_power_q[1] - neighbour_power_q[0]};
+      remainder_q <= {3'd0, neighbour_power_q[0] > neighbour_power_q[1] ? neighbour_power_q[0] - neighbour_power_q[1] : neighbour_power_q[1] - neighbour_power_q[0]};
+      remainder_negative_q <= 1'b0;
     end else if (state_q == STATE_DIVIDE) begin
       quotient_q <= {quotient_q[6:0], !trial[34]};
-      if (!trial[34]) begin
-        remainder_q <= trial[33:0] << 1;
-      end else begin
-        remainder_q <= remainder_q << 1;
-      end
+      remainder_q <= trial << 1;
+      remainder_negative_q <= trial[34];
     end
   end
 

@@ -7,6 +7,8 @@ module peak_tb;
   localparam real PERIOD_NS = 7.518;
   localparam int LATENCY_LIMIT = 100;
   localparam int BANK_LATENCY = 4;
+  localparam int READS_DONE_CYCLES = 54;
+  localparam int RESULT_CYCLES = 73;
   localparam int CASE_WORDS = 4 + 1024;
   localparam int MAX_CASES = 400;
 
@@ -76,7 +78,7 @@ module peak_tb;
     end
   endtask
 
-  // Reference from the plan, sharing nothing with the design
+  // Reference model, sharing nothing with the design
   function automatic longint power_of(input logic [31:0] sample);
     longint re;
     longint im;
@@ -322,12 +324,12 @@ module peak_tb;
     if (result_at - 1 > LATENCY_LIMIT) begin
       fail($sformatf("%s: latency %0d cycles over %0d", label, result_at - 1, LATENCY_LIMIT));
     end
-    if (latency_seen < 0) begin
-      latency_seen = result_at - 1;
-      done_seen = done_at - 1;
-    end else if (latency_seen != result_at - 1 || done_seen != done_at - 1) begin
-      fail($sformatf("%s: schedule changed (%0d, %0d cycles)", label, done_at - 1, result_at - 1));
+    if (done_at - 1 != READS_DONE_CYCLES || result_at - 1 != RESULT_CYCLES) begin
+      fail($sformatf("%s: reads_done after %0d and result_valid after %0d cycles, expected %0d and %0d",
+                     label, done_at - 1, result_at - 1, READS_DONE_CYCLES, RESULT_CYCLES));
     end
+    latency_seen = result_at - 1;
+    done_seen = done_at - 1;
     if (word !== expected_word || address !== expected_address) begin
       fail($sformatf("%s: centre %03h: got word %016h address %03h, expected %016h %03h",
                      label, centre, word, address, expected_word, expected_address));
@@ -337,7 +339,7 @@ module peak_tb;
     held = 1'b1;
   endtask
 
-  // Serve search requests from one process, so that the search is built once
+  // Serve search requests from one process, so that Verilator compiles the search once
   logic [9:0]  request_centre;
   string       request_label;
   bit          request_started;

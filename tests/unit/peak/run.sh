@@ -57,6 +57,22 @@ for seed in 1 2; do
   [ "$result" = PASS ] || failures=$((failures + 1))
 done
 
+# Run both benches on the Yosys reading of the RTL, mapped to generic gates
+for unit in peak result; do
+  if ! yosys -q -l "$out/${unit}_generic.log" -p "read_slang rtl/rcor_$unit.sv --top rcor_$unit; synth -top rcor_$unit -flatten; write_verilog -noattr $out/rcor_${unit}_generic.v" > /dev/null 2>&1; then
+    echo "run: Yosys fails on rtl/rcor_$unit.sv, see $out/${unit}_generic.log"
+    failures=$((failures + 1))
+    continue
+  fi
+  if ! build ${unit}_generic_sim ${unit}_tb "$out/rcor_${unit}_generic.v" tests/unit/peak/${unit}_tb.sv; then
+    failures=$((failures + 1))
+    continue
+  fi
+  result=$(verdict "$out/${unit}_generic_sim/${unit}_tb" "$out/${unit}_generic_seed1.log" +seed=1)
+  echo "run: ${unit}_tb on the generic netlist: $result"
+  [ "$result" = PASS ] || failures=$((failures + 1))
+done
+
 # Show that the benches fail on broken designs: each mutant must fail
 mutant() {
   local name=$1 file=$2 bench=$3 from=$4 to=$5

@@ -7,6 +7,9 @@ mkdir -p build/peak
 echo "synth: copying the slow-corner Liberty"
 cp "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib" build/peak/slow.lib
 
+echo "synth: writing the ABC drive and load"
+printf 'set_driving_cell sg13g2_buf_4\nset_load 10\n' > build/peak/abc.constr
+
 echo "synth: running Yosys"
 yosys -q -l build/peak/synth.log -s tests/unit/peak/synth.ys > /dev/null
 
