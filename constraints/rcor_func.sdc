@@ -66,7 +66,7 @@ set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 # handshake closes, so their receivers sample them at least two destination edges later.
 # One clk_core period bounds each path, with no hold check because the clocks are unrelated.
 set cfg_to_core [get_cells {u_cdc/request_toggle_q* u_cdc/request_read_q* u_cdc/request_addr_q* u_cdc/request_command_q* u_cdc/request_centre_q* u_cdc/request_tiles_q*}]
-set core_to_cfg [get_cells {u_cdc/response_toggle_q* u_cdc/response_data_q*}]
+set core_to_cfg [get_cells {u_cdc/response_toggle_q* u_cdc/response_data*}]
 set_max_delay 7.518 -ignore_clock_latency -from $cfg_to_core -to [get_clocks clk_core]
 set_false_path -hold -from $cfg_to_core -to [get_clocks clk_core]
 set_max_delay 7.518 -ignore_clock_latency -from $core_to_cfg -to [get_clocks clk_cfg]

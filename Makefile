@@ -1,0 +1,137 @@
+# Cavite-RCOR implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 8
+RTL_DIR ?= rtl
+FUNC_SDC ?= constraints/rcor_func.sdc
+
+include flow/config.mk
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+export FLOW_DIR := $(CURDIR)/flow
+export BUILD_DIR := $(CURDIR)/build/flow
+export THREADS
+export FUNC_SDC := $(abspath $(FUNC_SDC))
+export SLOW_LIB_FILES FAST_LIB_FILES
+
+ORFS_WORK := $(BUILD_DIR)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+REPORTS := $(BUILD_DIR)/reports
+LOGS := $(BUILD_DIR)/logs
+OPENROAD := /usr/bin/time -f "elapsed %e s, peak %M kB" openroad -no_init -exit -threads $(THREADS)
+
+# Outline, computed from the synthesized area until it is fixed at RTL freeze
+CORE_WIDTH ?=
+CORE_HEIGHT ?=
+OUTLINE := $(BUILD_DIR)/outline.mk
+outline_value = $(if $($(1)),$($(1)),$$(sed -n 's/^$(1) = //p' $(OUTLINE)))
+
+.PHONY: synth floorplan scan pdn ties slices global-place place flow-place \
+        check-floorplan check-floorplan-fail clean-flow
+
+synth: $(BUILD_DIR)/synth.odb
+floorplan: $(BUILD_DIR)/floorplan.odb
+scan: $(BUILD_DIR)/scan.odb
+pdn: $(BUILD_DIR)/pdn.odb
+ties: $(BUILD_DIR)/ties.odb
+slices: $(BUILD_DIR)/slices.odb
+global-place: $(BUILD_DIR)/global_place.odb
+place: $(BUILD_DIR)/place.odb
+flow-place: place check-floorplan
+
+# Synthesis
+$(BUILD_DIR)/synth.odb: $(VERILOG_FILES) flow/synth.sdc flow/config.mk scripts/count_cells.py scripts/outline.py
+	@mkdir -p $(REPORTS) $(LOGS)
+	rm -rf $(ORFS_WORK)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) synth 2>&1 | tee $(LOGS)/synth.log
+	cp $(ORFS_REPORTS)/synth_stat.txt $(REPORTS)/synth_stat.txt
+	python3 scripts/count_cells.py $(ORFS_RESULTS)/1_2_yosys.v --top $(DESIGN_NAME) \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --macro $(SRAM_NAME) \
+	  --json $(REPORTS)/cell_count.json | tee $(REPORTS)/cell_count.txt
+	python3 scripts/outline.py $(REPORTS)/cell_count.json --macro-lef $(ADDITIONAL_LEFS) \
+	  --macro-name $(SRAM_NAME) --output $(OUTLINE)
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+# Stages after synthesis, each reading the database of the one before
+run_stage = @mkdir -p $(LOGS) && echo "stage $(1)" && \
+  $(2) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.odb flow/floorplan.tcl flow/load.tcl
+	$(call run_stage,floorplan,CORE_WIDTH=$(call outline_value,CORE_WIDTH) CORE_HEIGHT=$(call outline_value,CORE_HEIGHT))
+
+$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/floorplan.odb flow/scan.tcl flow/load.tcl
+	$(call run_stage,scan)
+
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/scan.odb flow/pdn.tcl flow/load.tcl
+	$(call run_stage,pdn)
+
+$(BUILD_DIR)/ties.odb: $(BUILD_DIR)/pdn.odb flow/ties.tcl flow/load.tcl
+	$(call run_stage,ties)
+
+$(BUILD_DIR)/slices.odb: $(BUILD_DIR)/ties.odb flow/slices.tcl flow/load.tcl
+	$(call run_stage,slices)
+
+$(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/slices.odb flow/global_place.tcl flow/load.tcl
+	$(call run_stage,global_place)
+
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/global_place.odb flow/detail_place.tcl flow/load.tcl
+	$(call run_stage,detail_place)
+
+# Floorplan and scan check
+# The chains are not stitched yet, so the check holds them at zero.
+SCAN_CHAINS ?= 0
+check_env = CORE_WIDTH=$(call outline_value,CORE_WIDTH) CORE_HEIGHT=$(call outline_value,CORE_HEIGHT) \
+  SCAN_CHAINS=$(SCAN_CHAINS)
+
+check-floorplan: $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/place.odb
+	$(check_env) CHECK_DATABASE=$(BUILD_DIR)/floorplan.odb CHECK_STAGE=floorplan \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.txt
+	$(check_env) CHECK_DATABASE=$(BUILD_DIR)/place.odb CHECK_STAGE=place \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_place.txt
+
+# The check must fail on a spoiled copy of the placed database
+SPOILED_ITEMS := macros.orientation.m1 pins.edges layers.above_top layers.routing supplies.connected scan.chains
+check-floorplan-fail: $(BUILD_DIR)/place.odb
+	CHECK_SOURCE=$< CHECK_DATABASE=$(BUILD_DIR)/spoiled.odb $(OPENROAD) scripts/spoil_floorplan.tcl
+	if $(check_env) SCAN_CHAINS=4 CHECK_DATABASE=$(BUILD_DIR)/spoiled.odb CHECK_STAGE=place \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(REPORTS)/check_spoiled.txt 2>&1; then \
+	  echo "check-floorplan-fail: the check passed a spoiled database"; exit 1; fi
+	grep "^FAIL" $(REPORTS)/check_spoiled.txt
+	for item in $(SPOILED_ITEMS); do \
+	  grep -q "^FAIL $$item:" $(REPORTS)/check_spoiled.txt || \
+	    { echo "check-floorplan-fail: $$item was not caught"; exit 1; }; \
+	done
+	@echo "check-floorplan-fail: every spoiled item was caught"
+
+clean-flow:
+	rm -rf $(BUILD_DIR)
+
+# Checks on every landing
+SIGNOFF_OUT := build/signoff
+.PHONY: ci model-test unit-test function early fourstate
+
+ci: model-test unit-test function flow-place check-floorplan-fail early fourstate
+	@echo "ci: all checks passed"
+
+model-test:
+	python3 model/test_model.py
+
+unit-test:
+	bash tests/unit/lane/run.sh
+	bash tests/unit/cdc/run.sh
+	bash tests/unit/peak/run.sh
+
+function:
+	signoff run signoff/rcor.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+early: $(BUILD_DIR)/place.odb
+	signoff run signoff/rcor.toml -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/early
+
+fourstate: $(BUILD_DIR)/synth.odb
+	bash scripts/fourstate.sh
+	bash scripts/fourstate.sh --fault

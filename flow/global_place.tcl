@@ -1,0 +1,51 @@
+# Global placement
+source $::env(FLOW_DIR)/load.tcl
+load_stage $::env(BUILD_DIR)/slices.odb
+set block [ord::get_db_block]
+
+# Buffer the ports
+buffer_ports
+
+# Place cells, then pins, then cells again
+# A dense target keeps each lane's logic close to its fixed register columns.
+set density 0.75
+global_placement -skip_io -density $density
+constrain_pins
+place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 0 -min_distance 2 -min_distance_in_tracks
+global_placement -density $density -routability_driven -timing_driven
+
+# Share the remaining tie cells among nearby loads
+repair_tie_fanout -max_fanout 8 sg13g2_tiehi/L_HI
+repair_tie_fanout -max_fanout 8 sg13g2_tielo/L_LO
+
+# Connect supplies of the new cells
+global_connect
+
+# Require every connected endpoint to be constrained
+# Scan inputs float until the chains are stitched, so unconnected pins are counted apart.
+estimate_parasitics -placement
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints
+set messages [utl::teeStringEnd]
+set floating 0
+set unconstrained {}
+foreach line [split $messages "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set inst [$block findInst [regsub -all {([][])} [file dirname $name] {\\\1}]]
+  if {$inst ne "NULL" && [[$inst findITerm [file tail $name]] getNet] eq "NULL"} {
+    incr floating
+  } else {
+    lappend unconstrained $name
+  }
+}
+puts "global_place: $floating unconnected endpoints, [llength $unconstrained] unconstrained"
+if {[llength $unconstrained] > 0} {
+  error "unconstrained endpoints: [lrange $unconstrained 0 9]"
+}
+
+report_design_area
+report_worst_slack -max
+report_tns
+save_stage global_place

@@ -1,0 +1,46 @@
+# Spoiled copy of a placed database for the floorplan check
+# Flips one tile M bank, moves one north pin to the west edge, draws a TopMetal2 strap, opens
+# TopMetal2 to signals and disconnects one cell's supply.
+read_db $::env(CHECK_SOURCE)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Flip a north bank
+set bank [$block findInst u_bank_m1/u_sram]
+$bank setPlacementStatus PLACED
+$bank setOrient MX
+$bank setPlacementStatus LOCKED
+puts "spoil: [$bank getName] is now [$bank getOrient]"
+
+# Move a north pin to the west edge
+set bterm [$block findBTerm meas_valid]
+set bpin [lindex [$bterm getBPins] 0]
+set layer [[lindex [$bpin getBoxes] 0] getTechLayer]
+odb::dbBPin_destroy $bpin
+set bpin [odb::dbBPin_create $bterm]
+set y [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+odb::dbBox_create $bpin $layer 0 $y 200 [expr {$y + 200}]
+$bpin setPlacementStatus PLACED
+puts "spoil: [$bterm getName] moved to the west edge"
+
+# Draw a strap on TopMetal2
+set vdd [$block findNet VDD]
+set swire [odb::dbSWire_create $vdd ROUTED]
+set die [$block getDieArea]
+odb::dbSBox_create $swire [$tech findLayer TopMetal2] [$die xMin] 100000 [$die xMax] 102000 STRIPE
+puts "spoil: TopMetal2 strap added to VDD"
+
+# Disconnect one cell's supply
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    [$inst findITerm VDD] disconnect
+    puts "spoil: [$inst getName] has lost its VDD"
+    break
+  }
+}
+
+# Allow signal routing on TopMetal2
+$block setMaxRoutingLayer [[$tech findLayer TopMetal2] getRoutingLevel]
+puts "spoil: signal routing allowed up to TopMetal2"
+
+write_db $::env(CHECK_DATABASE)
