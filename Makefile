@@ -30,7 +30,7 @@ CORE_HEIGHT ?=
 OUTLINE := $(BUILD_DIR)/outline.mk
 outline_value = $(if $($(1)),$($(1)),$$(sed -n 's/^$(1) = //p' $(OUTLINE)))
 
-.PHONY: synth floorplan scan pdn ties slices global-place place flow-place \
+.PHONY: synth floorplan scan pdn ties slices global-place place stitch flow-place \
         check-floorplan check-floorplan-fail clean-flow
 
 synth: $(BUILD_DIR)/synth.odb
@@ -41,6 +41,7 @@ ties: $(BUILD_DIR)/ties.odb
 slices: $(BUILD_DIR)/slices.odb
 global-place: $(BUILD_DIR)/global_place.odb
 place: $(BUILD_DIR)/place.odb
+stitch: $(BUILD_DIR)/stitched.odb
 flow-place: place check-floorplan
 
 # Synthesis
@@ -82,16 +83,26 @@ $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/slices.odb flow/global_place.tcl flo
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/global_place.odb flow/detail_place.tcl flow/load.tcl
 	$(call run_stage,detail_place)
 
+$(BUILD_DIR)/stitched.odb: $(BUILD_DIR)/place.odb flow/scan_stitch.tcl flow/load.tcl
+	$(call run_stage,scan_stitch)
+
 # Floorplan and scan check
-# The chains are not stitched yet, so the check holds them at zero.
+# With stitching on, the placed check reads the stitched database and expects four chains.
+SCAN_STITCH ?= 1
+ifeq ($(SCAN_STITCH),1)
+PLACED_ODB := $(BUILD_DIR)/stitched.odb
+SCAN_CHAINS ?= 4
+else
+PLACED_ODB := $(BUILD_DIR)/place.odb
 SCAN_CHAINS ?= 0
+endif
 check_env = CORE_WIDTH=$(call outline_value,CORE_WIDTH) CORE_HEIGHT=$(call outline_value,CORE_HEIGHT) \
   SCAN_CHAINS=$(SCAN_CHAINS)
 
-check-floorplan: $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/place.odb
-	$(check_env) CHECK_DATABASE=$(BUILD_DIR)/floorplan.odb CHECK_STAGE=floorplan \
+check-floorplan: $(BUILD_DIR)/floorplan.odb $(PLACED_ODB)
+	$(check_env) SCAN_CHAINS=0 CHECK_DATABASE=$(BUILD_DIR)/floorplan.odb CHECK_STAGE=floorplan \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.txt
-	$(check_env) CHECK_DATABASE=$(BUILD_DIR)/place.odb CHECK_STAGE=place \
+	$(check_env) CHECK_DATABASE=$(PLACED_ODB) CHECK_STAGE=place \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_place.txt
 
 # The check must fail on a spoiled copy of the placed database
@@ -135,3 +146,8 @@ early: $(BUILD_DIR)/place.odb
 fourstate: $(BUILD_DIR)/synth.odb
 	bash scripts/fourstate.sh
 	bash scripts/fourstate.sh --fault
+
+.PHONY: scan-shift
+scan-shift: $(BUILD_DIR)/stitched.odb
+	bash scripts/scan_shift.sh
+	bash scripts/scan_shift.sh --fault

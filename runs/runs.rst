@@ -1,0 +1,46 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Setup figures are at the
+slow corner (1.08 V, 125 C) with 5% derates and 0.23 ns setup uncertainty on
+clk_core, with ideal clocks before the clock tree. Hold before the clock tree
+is reported as the flow saw it and is not a target at that stage. Area is
+standard-cell area without the SRAMs. A dash marks a figure that the stage
+does not produce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Logic cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P01
+     - 9b0bfa4 (peak tracker uncommitted)
+     - detailed placement
+     - 39,393
+     - -0.65
+     - -6.38
+     - -0.72
+     - \-
+     - \-
+     - 508,049 at synthesis
+     - `P01 and P02 <trial_netlist.rst>`_
+   * - P02
+     - 8e19245
+     - detailed placement
+     - 34,093
+     - -0.28
+     - -1.92
+     - -0.72
+     - \-
+     - \-
+     - 458,580 at synthesis, 578,090 placed
+     - `P01 and P02 <trial_netlist.rst>`_
