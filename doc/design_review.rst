@@ -8,7 +8,9 @@ and power plans, and the design's own hazards. A second reading covered stream
 framing after resets, the configuration crossing and the peak tracker's start.
 Each finding below gives the failing case, its severity, the fix (or the
 reason for none) and the test or run that covers it. The status column says
-whether that test has been run and passed on the design as it stands.
+whether that test has been run and passed on the design as it stands: the
+bench runs named passed under ``signoff run --only lock,design,bench`` at
+commit 604f009, and the unit benches with their run scripts.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +33,7 @@ whether that test has been run and passed on the design as it stands.
        written again.
      - bench ``workload`` (tile_cycles over all pairs), ``stalls``
        (assertion: no beat outside a load window)
-     - open
+     - passed
    * - RV-02
      - high
      - A registered ``res_ready`` reloads the result register one edge late,
@@ -39,7 +41,7 @@ whether that test has been run and passed on the design as it stands.
      - ``res_valid`` and ``res_data`` are register outputs and ``res_ready``
        drives the hold and clear directly.
      - bench ``stalls`` (one beat per pair, ``res_ready`` high and random)
-     - open
+     - passed
    * - RV-03
      - high
      - A toggle handshake reset on one side only: after a reset of one domain
@@ -52,7 +54,7 @@ whether that test has been run and passed on the design as it stands.
        after the reset.
      - bench ``resets`` (one and two earlier writes, each reset at its
        minimum length in every cycle of a transfer)
-     - open
+     - passed
    * - RV-04
      - high
      - A one-cycle ``cfg_ack`` with a request held until the ack is seen
@@ -60,7 +62,7 @@ whether that test has been run and passed on the design as it stands.
      - Four-phase handshake: ``cfg_ack`` is held until ``cfg_req`` falls and
        no new request is taken before ``cfg_req`` is seen low.
      - bench ``regs`` (fastest legal rate, one acknowledge per request)
-     - open
+     - passed
    * - RV-05
      - medium
      - The conjugate of W64^16 is (0, +32768), which does not fit 16 bits,
@@ -70,7 +72,7 @@ whether that test has been run and passed on the design as it stands.
        terms, in the model and the RTL alike.
      - lane unit test (inverse mode, index 16), bench ``fullscale``
        (impulse set)
-     - open
+     - passed
    * - RV-06
      - medium
      - Unframed streams: a core reset alone in mid-tile makes every later
@@ -78,7 +80,7 @@ whether that test has been run and passed on the design as it stands.
      - ``meas_first`` and ``ref_first`` mark beat 0 and a tile starts only on
        a first beat.
      - bench ``framing``
-     - open
+     - passed
    * - RV-07
      - medium
      - The top-bit rule keeps parts, not magnitudes, below 2^14, so a
@@ -87,16 +89,16 @@ whether that test has been run and passed on the design as it stands.
      - No change to the rule, which the requirements fix. Saturation is the
        specified outcome and is counted in the model and in SAT_COUNT.
      - model test, bench ``fullscale`` (saturate set)
-     - open
+     - passed
    * - RV-08
      - medium
      - Sizing by cell count alone could pick three lanes, which the four-bank
        map cannot serve, or one lane, which misses the cycle goal.
      - ``LANES`` is 1 or 2, checked at elaboration. Cells are counted as logic
        cells, buffers and ties aside.
-     - per-unit count of the first synthesis; elaboration with ``LANES`` = 3
-       fails
-     - open
+     - per-unit count of the first synthesis (run P02); elaboration with
+       ``LANES`` = 3 stops with the check's fatal message in Verilator
+     - passed
    * - RV-09
      - medium
      - The SRAM's input hold time (about 0.85 ns slow, 0.34 ns fast) against
@@ -113,20 +115,20 @@ whether that test has been run and passed on the design as it stands.
        estimate.
      - No change. The size is held by the per-unit count and the sizing rule,
        and no logic is added to reach a size.
-     - per-unit count of the first synthesis
-     - open
+     - per-unit count of the first synthesis (run P02)
+     - passed
    * - RV-11
      - low
      - A new result landing between the two halves of a 64-bit read tears it.
      - Reading RESULT_LO copies the high half into a holding register.
      - bench ``regs``
-     - open
+     - passed
    * - RV-12
      - low
      - The plan's cycle table did not add up.
      - Corrected. With L = 10 the total is 9,439 cycles, 361 below the limit.
      - bench ``workload``
-     - open
+     - passed
    * - RV-13
      - high
      - After a core reset alone, the streams can stay paired one tile apart:
@@ -138,7 +140,7 @@ whether that test has been run and passed on the design as it stands.
        of the same pair. A framing event also abandons the pair and disarms
        the core.
      - bench ``framing``
-     - open
+     - passed
    * - RV-14
      - high
      - The first pair after a core reset alone runs with the reset-default
@@ -148,7 +150,7 @@ whether that test has been run and passed on the design as it stands.
        register file's contents, and no pair starts before a START command
        has arrived with them.
      - bench ``resets``
-     - open
+     - passed
    * - RV-15
      - high
      - A core reset that clears the response toggle can reach clk_cfg one
@@ -158,7 +160,7 @@ whether that test has been run and passed on the design as it stands.
        and the reset has priority. Crossing data sits in transfer registers
        with no reset.
      - cdc unit test, bench ``resets``
-     - open
+     - passed
    * - RV-16
      - medium
      - Nothing sets the peak window at the start of a new scan, so a window
@@ -166,7 +168,7 @@ whether that test has been run and passed on the design as it stands.
      - The centre is (0, 0) after a core reset, and LOAD_CENTRE sets CENTRE
        as the centre of the next pair that starts loading.
      - bench ``centre``
-     - open
+     - passed
    * - RV-17
      - medium
      - A first bit in mid-tile had no defined effect, and one reading splices
@@ -174,7 +176,7 @@ whether that test has been run and passed on the design as it stands.
      - A first bit in mid-tile is a framing event: it is counted, the pair is
        abandoned and the core is disarmed, so no spliced result is sent.
      - bench ``framing`` (first bit at several beats, including 1,023)
-     - open
+     - passed
 
 The reading also found these parts of the plan sound: the bank map is a
 bijection and conflict-free in all passes, the product pass, aligned peak
