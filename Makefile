@@ -124,9 +124,9 @@ clean-flow:
 
 # Checks on every landing
 SIGNOFF_OUT := build/signoff
-.PHONY: ci model-test unit-test function early fourstate
+.PHONY: ci model-test unit-test function early fourstate latency
 
-ci: model-test unit-test function flow-place check-floorplan-fail early fourstate
+ci: model-test unit-test latency function flow-place check-floorplan-fail early fourstate
 	@echo "ci: all checks passed"
 
 model-test:
@@ -151,3 +151,11 @@ fourstate: $(BUILD_DIR)/synth.odb
 scan-shift: $(BUILD_DIR)/stitched.odb
 	bash scripts/scan_shift.sh
 	bash scripts/scan_shift.sh --fault
+
+# Pass latency, read address to bank write, against the limit of 12 cycles; the probe
+# must also fail against a limit below the design's 10
+latency:
+	bash scripts/latency.sh 12
+	if bash scripts/latency.sh 9 > build/latency-fail.log 2>&1; then \
+	  echo "latency: the probe passed a limit of 9 cycles"; exit 1; fi
+	@echo "latency: the probe fails a limit of 9 cycles, as it must"
