@@ -71,3 +71,11 @@ set_max_delay 7.518 -ignore_clock_latency -from $cfg_to_core -to [get_clocks clk
 set_false_path -hold -from $cfg_to_core -to [get_clocks clk_core]
 set_max_delay 7.518 -ignore_clock_latency -from $core_to_cfg -to [get_clocks clk_cfg]
 set_false_path -hold -from $core_to_cfg -to [get_clocks clk_cfg]
+
+# Scan chains pass from clk_cfg to clk_core only through lockup latches, whose outputs feed
+# only scan inputs, and only shift with scan_enable high, so the latch outputs are not timed
+# in this mode. Before stitching there are no latches and nothing is excepted.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+  set_false_path -from $lockup_latches
+}

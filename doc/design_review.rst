@@ -126,7 +126,7 @@ commit 604f009, and the unit benches with their run scripts.
    * - RV-12
      - low
      - The plan's cycle table did not add up.
-     - Corrected. With L = 10 the total is 9,439 cycles, 361 below the limit.
+     - Corrected. With L = 11 the total is 9,451 cycles, 349 below the limit.
      - bench ``workload``
      - passed
    * - RV-13
@@ -183,4 +183,4 @@ bijection and conflict-free in all passes, the product pass, aligned peak
 groups and formatter writes (a model test enumerates every access); forward
 decimation in frequency and the bit-reversed-input inverse give 1,024 times
 the circular cross-correlation (a model test compares with floating point);
-the lane uses 10 of the 12 allowed edges.
+the lane pipeline uses 11 of the 12 allowed edges (10 in the plan as first reviewed, one more for the two-stage multiply).

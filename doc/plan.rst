@@ -238,7 +238,10 @@ Lane pipeline
 
 Edges are counted from the sequencer's read-address register. The pass
 latency L, from that register to the edge on which the bank takes the write,
-is 10 cycles, against the limit of 12.
+is 11 cycles, against the limit of 12. A 16 x 16 product does not fit one
+cycle at the slow corner, so the multiply takes two stages: each operand is
+multiplied by the two bytes of the other, and the byte products are joined on
+the next edge (run P02 missed setup by 0.28 ns in that stage with one).
 
 .. list-table::
    :header-rows: 1
@@ -265,18 +268,21 @@ is 10 cycles, against the limit of 12.
      - sum and difference, halved if the pass halves
      - lane
    * - 6
-     - partial products
+     - byte products (16 x 8)
      - lane
    * - 7
-     - products added, rounded and saturated
+     - products joined
      - lane
    * - 8
-     - lane output
+     - products added, rounded and saturated
      - lane
    * - 9
+     - lane output
+     - lane
+   * - 10
      - write data and write address, after bank selection
      - bank slice, at the DIN pins
-   * - 10
+   * - 11
      - the bank takes the write
      - bank
 
@@ -292,15 +298,15 @@ Cycle budget
      - 1,024 + 3
    * - 20 forward passes, M and R alternating, so that one tile drains while
        the other is read
-     - 20 x 256 + L = 5,130
+     - 20 x 256 + L = 5,131
    * - Product pass, two products a cycle
-     - 512 + L = 522
+     - 512 + L = 523
    * - 10 inverse passes, each waiting for the last to drain
-     - 10 x (256 + L) = 2,660
+     - 10 x (256 + L) = 2,670
    * - Peak search, neighbours, fits and result register
      - at most 100
    * - Total, first accepted beat to result beat
-     - at most 9,439, against the limit of 9,800
+     - at most 9,451, against the limit of 9,800
 
 A forward pass on one tile starts 512 cycles after the last one on the same
 tile, so that tile's writes (L cycles after its last read) and its top-bit

@@ -65,7 +65,8 @@ dict for {key loads} $bank_loads {
     set group [lrange $loads $first [expr {$first + $pins_per_tie - 1}]]
     set name "$bank_name/tie_${value}_[expr {$first / $pins_per_tie}]"
     set tie [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    # Give the net its own name, since a written netlist cannot hold a net and an instance of one name
+    set net [odb::dbNet_create $block "${name}_net"]
     [$tie findITerm $port] connect $net
     foreach iterm $group {
       $iterm disconnect

@@ -78,6 +78,16 @@ def impulse_tile(segment, bin_, value):
     return tile
 
 
+def designed_tile(peak, values, background):
+    # A full-scale impulse well outside the window keeps the rounding of the small values below an LSB or so
+    segment, bin_ = peak
+    tile = impulse_tile(segment + 8, bin_ + 32, (16383, 0)) if background else [0] * model.TILE_SIZE
+    offsets = ((0, 0), (0, -1), (0, 1), (-1, 0), (1, 0))
+    for (segment_offset, bin_offset), value in zip(offsets, values):
+        tile[model.address(segment + segment_offset, bin_ + bin_offset)] = model.pack(value)
+    return tile
+
+
 # vector sets
 
 def random_set():
@@ -145,6 +155,36 @@ def small_set():
     return pairs, None
 
 
+# Peak, then the peak sample, bin neighbours below and above, segment neighbours below and above
+FIT_DESIGNS = (
+    ((1, 5), ((150, 50), (100, 45), (110, 40), (125, 0), (75, 15)), True,
+     "bin neighbours 6,480 apart, upper larger"),
+    ((0, 3), ((160, 40), (115, 35), (105, 45), (152, 36), (154, 37)), True,
+     "bin neighbours 6,248 apart, lower larger"),
+    ((1, 10), ((150, 50), (100, 0), (165, 25), (85, 15), (210, 0)), True,
+     "upper window corner, larger neighbours outside"),
+    ((15, 2), ((140, 45), (215, 10), (90, 20), (150, 40), (80, 30)), True,
+     "lower window corner, larger neighbours outside"),
+    ((0, 4), ((150, 50), (149, 48), (149, 49), (149, 50), (147, 50)), True,
+     "flat top"),
+    ((15, 7), ((12000, 5000), (9000, 4000), (10000, 3000), (7000, 2000), (8000, 4500)), False,
+     "full power"),
+    ((14, 12), ((160, 60), (100, 30), (100, 30), (90, 40), (40, 90)), True,
+     "equal bin neighbours"),
+    ((13, 17), ((-9000, 14000), (-8000, 9000), (-3000, 12000), (-6000, 11000), (-9000, 6000)), False,
+     "full power, negative real parts"),
+)
+
+
+def fits_set():
+    # Against an impulse reference the surface is about twice the measurement tile
+    reference = impulse_tile(0, 0, (16383, 0))
+    pairs = []
+    for peak, values, background, note in FIT_DESIGNS:
+        pairs.append((designed_tile(peak, values, background), reference, f"peak {peak}, {note}"))
+    return pairs, None
+
+
 SETS = {
     "random": random_set,
     "workload": workload_set,
@@ -153,6 +193,7 @@ SETS = {
     "impulse": impulse_set,
     "centre": centre_set,
     "small": small_set,
+    "fits": fits_set,
 }
 
 

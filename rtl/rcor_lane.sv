@@ -161,7 +161,58 @@ module rcor_lane (
     twiddle_im_q <= twiddle_im_d;
   end
 
-  // Multiply the parts (E6)
+  // Multiply each part by the two bytes of the other operand (E6)
+  // A 16 x 16 product does not fit one cycle at the slow corner, so each product is formed
+  // as x * y[15:8] and x * y[7:0] here and joined on the next edge.
+  logic               half_valid_q;
+  logic               half_product_pass_q;
+  logic [15:0]        half_sum_re_q;
+  logic [15:0]        half_sum_im_q;
+  logic signed [23:0] half_rr_high_q;
+  logic signed [24:0] half_rr_low_q;
+  logic signed [23:0] half_ii_high_q;
+  logic signed [24:0] half_ii_low_q;
+  logic signed [23:0] half_ri_high_q;
+  logic signed [24:0] half_ri_low_q;
+  logic signed [23:0] half_ir_high_q;
+  logic signed [24:0] half_ir_low_q;
+  logic               half_negate_rr_q;
+  logic               half_negate_ii_q;
+  logic               half_negate_ri_q;
+  logic               half_negate_ir_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_valid_q <= 1'b0;
+    end else begin
+      half_valid_q <= sum_valid_q;
+    end
+  end
+
+  // Sign the terms: the forward mode subtracts di*wi, the others subtract dr*wi
+  always_ff @(posedge clk) begin
+    half_product_pass_q <= sum_product_pass_q;
+    half_sum_re_q <= sum_re_q;
+    half_sum_im_q <= sum_im_q;
+    half_rr_high_q <= diff_re_q * $signed(twiddle_re_q[15:8]);
+    half_rr_low_q <= diff_re_q * $signed({1'b0, twiddle_re_q[7:0]});
+    half_ii_high_q <= diff_im_q * $signed(twiddle_im_q[15:8]);
+    half_ii_low_q <= diff_im_q * $signed({1'b0, twiddle_im_q[7:0]});
+    half_ri_high_q <= diff_re_q * $signed(twiddle_im_q[15:8]);
+    half_ri_low_q <= diff_re_q * $signed({1'b0, twiddle_im_q[7:0]});
+    half_ir_high_q <= diff_im_q * $signed(twiddle_re_q[15:8]);
+    half_ir_low_q <= diff_im_q * $signed({1'b0, twiddle_re_q[7:0]});
+    half_negate_rr_q <= diff_re_negate_q;
+    half_negate_ii_q <= diff_im_negate_q ^ sum_forward_q;
+    half_negate_ri_q <= diff_re_negate_q ^ ~sum_forward_q;
+    half_negate_ir_q <= diff_im_negate_q;
+  end
+
+  // Join the byte products (E7)
+  function automatic logic [31:0] join_halves(input logic [23:0] high, input logic [24:0] low);
+    join_halves = {high, 8'd0} + {{7{low[24]}}, low};
+  endfunction
+
   logic               multiply_valid_q;
   logic               multiply_product_pass_q;
   logic [15:0]        multiply_sum_re_q;
@@ -179,26 +230,25 @@ module rcor_lane (
     if (!rst_n) begin
       multiply_valid_q <= 1'b0;
     end else begin
-      multiply_valid_q <= sum_valid_q;
+      multiply_valid_q <= half_valid_q;
     end
   end
 
-  // Sign the terms: the forward mode subtracts di*wi, the others subtract dr*wi
   always_ff @(posedge clk) begin
-    multiply_product_pass_q <= sum_product_pass_q;
-    multiply_sum_re_q <= sum_re_q;
-    multiply_sum_im_q <= sum_im_q;
-    product_rr_q <= diff_re_q * twiddle_re_q;
-    product_ii_q <= diff_im_q * twiddle_im_q;
-    product_ri_q <= diff_re_q * twiddle_im_q;
-    product_ir_q <= diff_im_q * twiddle_re_q;
-    negate_rr_q <= diff_re_negate_q;
-    negate_ii_q <= diff_im_negate_q ^ sum_forward_q;
-    negate_ri_q <= diff_re_negate_q ^ ~sum_forward_q;
-    negate_ir_q <= diff_im_negate_q;
+    multiply_product_pass_q <= half_product_pass_q;
+    multiply_sum_re_q <= half_sum_re_q;
+    multiply_sum_im_q <= half_sum_im_q;
+    product_rr_q <= join_halves(half_rr_high_q, half_rr_low_q);
+    product_ii_q <= join_halves(half_ii_high_q, half_ii_low_q);
+    product_ri_q <= join_halves(half_ri_high_q, half_ri_low_q);
+    product_ir_q <= join_halves(half_ir_high_q, half_ir_low_q);
+    negate_rr_q <= half_negate_rr_q;
+    negate_ii_q <= half_negate_ii_q;
+    negate_ri_q <= half_negate_ri_q;
+    negate_ir_q <= half_negate_ir_q;
   end
 
-  // Add, round and saturate (E7)
+  // Add, round and saturate (E8)
   logic [16:0] combined_re;
   logic [16:0] combined_im;
 
@@ -244,7 +294,7 @@ module rcor_lane (
   assign out_top_bit_d = uses_top_bit(out_a_re_d) | uses_top_bit(out_a_im_d)
                        | uses_top_bit(result_re_q) | uses_top_bit(result_im_q);
 
-  // Register the outputs (E8)
+  // Register the outputs (E9)
   logic        out_valid_q;
   logic [15:0] out_a_re_q;
   logic [15:0] out_a_im_q;

@@ -67,7 +67,7 @@ module rcor_sequencer #(
 );
 
   localparam int Requests = 2 * LANES;
-  localparam logic [10:0] Drain = 11'd10;
+  localparam logic [10:0] Drain = 11'd11;
   localparam logic [10:0] ButterflyReads = 11'(512 / LANES);
   localparam logic [10:0] ProductReads = 11'(1024 / LANES);
   localparam logic [4:0] LastForward = 5'd19;
@@ -289,20 +289,20 @@ module rcor_sequencer #(
     end
   end
 
-  // Carry each request to its write (edges 1 to 8)
-  logic [Requests-1:0]      write_valid_q [1:8];
-  logic [Requests-1:0]      write_tile_q [1:8];
-  logic [Requests-1:0][1:0] write_bank_q [1:8];
-  logic [Requests-1:0][7:0] write_word_q [1:8];
+  // Carry each request to its write (edges 1 to 9)
+  logic [Requests-1:0]      write_valid_q [1:9];
+  logic [Requests-1:0]      write_tile_q [1:9];
+  logic [Requests-1:0][1:0] write_bank_q [1:9];
+  logic [Requests-1:0][7:0] write_word_q [1:9];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 1; k <= 8; k++) begin
+      for (int k = 1; k <= 9; k++) begin
         write_valid_q[k] <= '0;
       end
     end else begin
       write_valid_q[1] <= request_valid_q & request_write_q;
-      for (int k = 2; k <= 8; k++) begin
+      for (int k = 2; k <= 9; k++) begin
         write_valid_q[k] <= write_valid_q[k - 1];
       end
     end
@@ -312,7 +312,7 @@ module rcor_sequencer #(
     write_tile_q[1] <= request_tile_q;
     write_bank_q[1] <= request_bank_q;
     write_word_q[1] <= request_word_q;
-    for (int k = 2; k <= 8; k++) begin
+    for (int k = 2; k <= 9; k++) begin
       write_tile_q[k] <= write_tile_q[k - 1];
       write_bank_q[k] <= write_bank_q[k - 1];
       write_word_q[k] <= write_word_q[k - 1];
@@ -325,15 +325,15 @@ module rcor_sequencer #(
     write_bank = '0;
     write_word = '0;
     for (int r = 0; r < Requests; r++) begin
-      write_valid[r] = write_valid_q[8][r];
-      write_tile[r] = write_tile_q[8][r];
-      write_bank[r] = write_bank_q[8][r];
-      write_word[r] = write_word_q[8][r];
+      write_valid[r] = write_valid_q[9][r];
+      write_tile[r] = write_tile_q[9][r];
+      write_bank[r] = write_bank_q[9][r];
+      write_word[r] = write_word_q[9][r];
     end
   end
 
   // Lane control (edges 0 to 3), twiddle looked up between edges 2 and 3
-  logic [LANES-1:0]      lane_valid_q [0:8];
+  logic [LANES-1:0]      lane_valid_q [0:9];
   logic [1:0]            mode_q [0:3];
   logic                  halve_q [0:3];
   logic [3:0]            bit_q [0:1];
@@ -343,12 +343,12 @@ module rcor_sequencer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k <= 8; k++) begin
+      for (int k = 0; k <= 9; k++) begin
         lane_valid_q[k] <= '0;
       end
     end else begin
       lane_valid_q[0] <= {LANES{reading}};
-      for (int k = 1; k <= 8; k++) begin
+      for (int k = 1; k <= 9; k++) begin
         lane_valid_q[k] <= lane_valid_q[k - 1];
       end
     end
@@ -384,12 +384,12 @@ module rcor_sequencer #(
   // Clock each lane while it holds a pair
   always_comb begin
     lane_clock_enable = '0;
-    for (int k = 3; k <= 8; k++) begin
+    for (int k = 3; k <= 9; k++) begin
       lane_clock_enable = lane_clock_enable | lane_valid_q[k];
     end
   end
 
-  // Gather top bits and saturations from the lane outputs (edge 9)
+  // Gather top bits and saturations from the lane outputs (edge 10)
   logic [1:0] output_top_bit;
   logic [2:0] output_saturations;
   logic [2:0] saturation_events_q;
@@ -398,8 +398,8 @@ module rcor_sequencer #(
     output_top_bit = '0;
     output_saturations = '0;
     for (int l = 0; l < LANES; l++) begin
-      if (lane_valid_q[8][l]) begin
-        output_top_bit[write_tile_q[8][2 * l]] = output_top_bit[write_tile_q[8][2 * l]] | lane_out_top_bit[l];
+      if (lane_valid_q[9][l]) begin
+        output_top_bit[write_tile_q[9][2 * l]] = output_top_bit[write_tile_q[9][2 * l]] | lane_out_top_bit[l];
         output_saturations = output_saturations + {1'b0, lane_out_saturations[l]};
       end
     end
@@ -414,7 +414,7 @@ module rcor_sequencer #(
   end
 
   // Check that every lane output was scheduled
-  assert property (@(posedge clk) lane_out_valid == lane_valid_q[8]);
+  assert property (@(posedge clk) lane_out_valid == lane_valid_q[9]);
 
   // Commands
   logic start_command;

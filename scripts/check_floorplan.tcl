@@ -277,7 +277,8 @@ result [expr {[llength $above] == 0}] layers.above_top \
 
 # Next net along a scan chain, and whether a scan flop was passed
 # A chain runs through scan inputs, lockup latches and single-input buffers or inverters.
-proc next_in_chain {net} {
+proc next_in_chain {net {depth 0}} {
+  set followers {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -288,12 +289,29 @@ proc next_in_chain {net} {
     set inputs [llength [lmap i [$inst getITerms] {expr {[$i isInputSignal] ? $i : [continue]}}]]
     set is_flop [expr {$pin eq "SCD"}]
     set is_latch [expr {$pin eq "D" && [$master isSequential] && [$master findMTerm SCD] eq "NULL"}]
-    if {!$is_flop && !$is_latch && !($inputs == 1 && ![$master isSequential])} {
-      continue
+    set output "NULL"
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isOutputSignal] && [[$candidate getMTerm] getName] ne "Q_N"} {
+        set output [$candidate getNet]
+        break
+      }
     }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [[$output getMTerm] getName] ne "Q_N"} {
-        return [list [$output getNet] $is_flop]
+    if {$is_flop || $is_latch} {
+      return [list $output $is_flop]
+    }
+    if {$inputs == 1 && ![$master isSequential] && $output ne "NULL"} {
+      lappend followers $output
+    }
+  }
+  # Only a buffer or inverter that leads on to the chain continues it
+  foreach output $followers {
+    if {[string match "scan_out*" [lindex [lmap b [$output getBTerms] {$b getName}] 0]]} {
+      return [list $output 0]
+    }
+    if {$depth < 8} {
+      set next [next_in_chain $output [expr {$depth + 1}]]
+      if {[lindex $next 0] ne "NULL"} {
+        return $next
       }
     }
   }

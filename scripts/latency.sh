@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=${BUILD_DIR:-$root/build/latency}
 limit=${1:-12}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+rm -rf "$out/obj"
 mkdir -p "$out"
 
 # Build the probe on the RTL

@@ -74,3 +74,44 @@ input_ns = [0.0, 11.0]
 output_ns = [0.0, 11.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk_cfg to clk_core"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register has a field above bit 15, so these write data bits are ignored (interface, Register map)"
+
+# Scan, added after placement
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains, their lockup latches and the scan enable tree are stitched after detailed placement"
+
+# Crossings between clk_cfg and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request_toggle_q", "u_cdc.response_toggle_q"]
+reason = "the request and response toggles each enter a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.request_read_q", "u_cdc.request_addr_q", "u_cdc.request_command_q", "u_cdc.request_centre_q", "u_cdc.request_tiles_q", "u_cdc.response_data"]
+reason = "request and response registers are held from before their toggle flips until the handshake closes, and are taken on the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_cfg_n"]
+reason = "each reset is asserted at once and released through two flops of each clock that it reaches"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_cfg_n"]
+reason = "in scan_mode the reset synchronizers are bypassed and the tester holds both resets still while it shifts"

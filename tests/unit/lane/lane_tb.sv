@@ -3,7 +3,7 @@
 module lane_tb;
 
   localparam int RandomVectors = 200000;
-  localparam int Latency = 4;
+  localparam int Latency = 5;
   localparam real Pi = 3.14159265358979323846;
 
   typedef struct {
