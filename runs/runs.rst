@@ -44,3 +44,14 @@ does not produce.
      - \-
      - 458,580 at synthesis, 578,090 placed
      - `P01 and P02 <trial_netlist.rst>`_
+   * - P03
+     - 34448fe
+     - detailed placement
+     - 37,307
+     - +0.11
+     - 0.00
+     - -0.72
+     - \-
+     - \-
+     - 506,029 at synthesis
+     - `P03 <two_stage_multiply.rst>`_
