@@ -106,7 +106,8 @@ check-floorplan: $(BUILD_DIR)/floorplan.odb $(PLACED_ODB)
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_place.txt
 
 # The check must fail on a spoiled copy of the placed database
-SPOILED_ITEMS := macros.orientation.m1 pins.edges layers.above_top layers.routing supplies.connected scan.chains
+SPOILED_ITEMS := macros.orientation.m1 pins.edges layers.above_top layers.routing supplies.connected scan.chains \
+  slices.sites slices.order
 check-floorplan-fail: $(BUILD_DIR)/place.odb
 	CHECK_SOURCE=$< CHECK_DATABASE=$(BUILD_DIR)/spoiled.odb $(OPENROAD) scripts/spoil_floorplan.tcl
 	if $(check_env) SCAN_CHAINS=4 CHECK_DATABASE=$(BUILD_DIR)/spoiled.odb CHECK_STAGE=place \
@@ -118,6 +119,54 @@ check-floorplan-fail: $(BUILD_DIR)/place.odb
 	    { echo "check-floorplan-fail: $$item was not caught"; exit 1; }; \
 	done
 	@echo "check-floorplan-fail: every spoiled item was caught"
+
+# Clock tree, routing and layout
+# The clock tree stage runs in three sessions: the tree builder cannot build the memory tree in the
+# session that built the register trees, and scan shift hold is repaired under its own SDC.
+SHIFT_SDC ?= constraints/rcor_shift.sdc
+.PHONY: cts global-route route finish gds layout-png flow-route
+ROUTE_FLOW_FILES := flow/load.tcl flow/report.tcl $(FUNC_SDC)
+
+cts: $(BUILD_DIR)/shift_hold.odb
+global-route: $(BUILD_DIR)/global_route.odb
+route: $(BUILD_DIR)/route.odb
+finish: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+layout-png: $(REPORTS)/layout.png
+flow-route: gds layout-png
+
+$(BUILD_DIR)/clock_tree.odb: $(PLACED_ODB) flow/clock_tree.tcl flow/load.tcl
+	$(call run_stage,clock_tree,CTS_INPUT=$(PLACED_ODB))
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/clock_tree.odb flow/cts.tcl $(ROUTE_FLOW_FILES) scripts/clock_report.tcl
+	$(call run_stage,cts)
+	CLOCK_DATABASE=$@ CLOCK_REPORT=$(REPORTS)/cts_clocks.txt \
+	  $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/cts_clocks.log 2>&1
+
+$(BUILD_DIR)/shift_hold.odb: $(BUILD_DIR)/cts.odb flow/shift_hold.tcl $(ROUTE_FLOW_FILES) $(SHIFT_SDC)
+	$(call run_stage,shift_hold,FUNC_SDC=$(abspath $(SHIFT_SDC)))
+
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/shift_hold.odb flow/global_route.tcl $(ROUTE_FLOW_FILES)
+	$(call run_stage,global_route)
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/global_route.odb flow/route.tcl $(ROUTE_FLOW_FILES)
+	$(call run_stage,route)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/route.odb flow/finish.tcl $(ROUTE_FLOW_FILES) scripts/clock_report.tcl
+	$(call run_stage,finish)
+	CLOCK_DATABASE=$@ CLOCK_REPORT=$(REPORTS)/final_clocks.txt \
+	  $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/final_clocks.log 2>&1
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(BUILD_DIR)/final.def --top $(DESIGN_NAME) \
+	  --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
+	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS) \
+	  --output $@ 2>&1 | tee $(LOGS)/gds.log
+
+$(REPORTS)/layout.png: $(BUILD_DIR)/final.gds scripts/layout_png.py
+	klayout -zz -r scripts/layout_png.py -rd gds=$< -rd layers=$(PLATFORM_DIR)/sg13g2.lyp \
+	  -rd png=$@ 2>&1 | tee $(LOGS)/layout_png.log
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
@@ -140,7 +189,7 @@ unit-test:
 function:
 	signoff run signoff/rcor.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-early: $(BUILD_DIR)/place.odb
+early: $(PLACED_ODB)
 	signoff run signoff/rcor.toml -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/early
 
 fourstate: $(BUILD_DIR)/synth.odb
@@ -159,3 +208,23 @@ latency:
 	if bash scripts/latency.sh 9 > build/latency-fail.log 2>&1; then \
 	  echo "latency: the probe passed a limit of 9 cycles"; exit 1; fi
 	@echo "latency: the probe fails a limit of 9 cycles, as it must"
+
+# Whole sign-off: every result from a clean checkout to GDS, then the sign-off command and the
+# project's own scripts for what it does not measure. Every step runs, and the target fails at the
+# end if any of them failed.
+FLOW_REL = $(patsubst $(CURDIR)/%,%,$(BUILD_DIR))
+.PHONY: signoff slice-check
+signoff: flow-route
+	@failed=""; \
+	signoff run signoff/rcor.toml -j $(THREADS) -D flow=$(FLOW_REL) --out $(SIGNOFF_OUT)/rcor || failed="$$failed signoff"; \
+	$(MAKE) slice-check || failed="$$failed slice-check"; \
+	bash scripts/latency.sh 12 || failed="$$failed latency"; \
+	NETLIST=$(ORFS_RESULTS)/1_2_yosys.v bash scripts/fourstate.sh || failed="$$failed fourstate"; \
+	bash scripts/scan_shift.sh --netlist $(BUILD_DIR)/final.v --chains $(REPORTS)/scan_chains.txt || failed="$$failed scan-shift"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off command and every project script passed"
+
+# Slice placement, utilization and the other floorplan targets on the routed database
+slice-check: $(BUILD_DIR)/final.odb
+	$(check_env) SCAN_CHAINS=4 CHECK_DATABASE=$(BUILD_DIR)/final.odb CHECK_STAGE=final \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_final.txt

@@ -37,7 +37,7 @@ lassign $core core_x0 core_y0 core_x1 core_y1
 set tolerance [expr {[$block getDbUnitsPerMicron] / 100}]
 
 # Targets
-set utilization_window [dict create floorplan {0.50 0.54} place {0.50 0.70}]
+set utilization_window [dict create floorplan {0.50 0.54} place {0.50 0.70} final {0.50 0.75}]
 set aspect_target 4.0
 set halo_x 20.0
 set halo_y 4.0
@@ -66,6 +66,10 @@ set macro_area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # Fill cells hold no logic, so the routed design's figure leaves them out
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -81,12 +85,12 @@ lassign [dict get $utilization_window $stage] low high
 result [expr {$utilization >= $low && $utilization <= $high}] utilization \
   [format "%.3f of the core (cells %.0f um2, macros %.0f um2, window %.2f to %.2f)" \
     $utilization $cell_area $macro_area $low $high]
-if {$stage eq "place"} {
+if {$stage in {place final}} {
   result [expr {$unplaced == 0}] placement.placed "$unplaced instances not placed"
 }
 
 # Supplies of every cell
-if {$stage eq "place"} {
+if {$stage in {place final}} {
   set open_supplies 0
   foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -338,7 +342,7 @@ foreach inst [$block getInsts] {
     incr flops
   }
 }
-if {$stage eq "place"} {
+if {$stage in {place final}} {
   result [expr {$flops > 0 && $scan_flops == $flops}] scan.replaced "$scan_flops of $flops flops have scan"
 }
 set planned_chains $::env(SCAN_CHAINS)
@@ -369,7 +373,7 @@ if {$planned_chains == 0} {
 }
 
 # Slice registers at their sites, in bit order
-if {$stage eq "place"} {
+if {$stage in {place final}} {
   set row_height [expr {round(3.78 * [$block getDbUnitsPerMicron])}]
   set groups [dict create]
   set displaced {}

@@ -1,6 +1,7 @@
 # Spoiled copy of a placed database for the floorplan check
 # Flips one tile M bank, moves one north pin to the west edge, draws a TopMetal2 strap, opens
-# TopMetal2 to signals and disconnects one cell's supply.
+# TopMetal2 to signals, disconnects one cell's supply, moves one slice register off its site
+# and swaps two bits of a slice.
 read_db $::env(CHECK_SOURCE)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -36,6 +37,35 @@ foreach inst [$block getInsts] {
     [$inst findITerm VDD] disconnect
     puts "spoil: [$inst getName] has lost its VDD"
     break
+  }
+}
+
+# Move one slice register five rows off its site, and swap two bits of a data slice
+set moved 0
+set swapped 0
+foreach inst [$block getInsts] {
+  set group [odb::dbStringProperty_find $inst slice_group]
+  if {$group eq "NULL" || $group eq ""} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {!$moved} {
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + 5 * round(3.78 * [$block getDbUnitsPerMicron])}]
+    puts "spoil: [$inst getName] moved five rows off its slice site"
+    set moved 1
+  } elseif {!$swapped && [string match *_data [$group getValue]]} {
+    set first $inst
+    set first_group [$group getValue]
+    set swapped 1
+  } elseif {$swapped == 1 && [$group getValue] eq $first_group} {
+    lassign [$first getLocation] first_x first_y
+    $first setPlacementStatus PLACED
+    $inst setPlacementStatus PLACED
+    $first setLocation $x $y
+    $inst setLocation $first_x $first_y
+    puts "spoil: [$first getName] and [$inst getName] swapped in slice $first_group"
+    set swapped 2
   }
 }
 

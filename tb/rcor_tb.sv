@@ -773,6 +773,30 @@ module rcor_tb;
     release_resets();
   endtask
 
+  // Pulse rst_cfg_n alone between two clk_core edges, clear of the clk_cfg edges
+  task automatic short_register_reset(input real length);
+    real next_cfg_rise;
+    if (1.0 + length + EDGE_MARGIN >= core_period)
+      fatal($sformatf("a pulse of %0.1f ns does not fit in a clk_core cycle", length));
+    forever begin
+      @(posedge clk_core);
+      #(1.0);
+      next_cfg_rise = last_cfg_rise + CFG_PERIOD;
+      if ($realtime - last_cfg_rise >= EDGE_MARGIN && next_cfg_rise - ($realtime + length) >= EDGE_MARGIN) break;
+    end
+    rst_cfg_n = 1'b0;
+    cfg_resets++;
+    reset_assert_time = $realtime;
+    #(length);
+    rst_cfg_n = 1'b1;
+    reset_release_time = $realtime;
+    release_cfg_edge = cfg_cycle;
+
+    // The pulse falls between two clk_cfg samples, so take its clear of cfg_rdata here
+    held_rdata = 32'h0;
+    prev_cfg_reset = 1'b1;
+  endtask
+
   task automatic begin_set(input string name);
     load_set(name);
     pulse_reset(1'b1, 1'b1, RESET_LONG);
@@ -1115,13 +1139,14 @@ module rcor_tb;
     check_core_registers("after the stalled run");
   endtask
 
-  // Full-scale, saturating, impulse and low-amplitude sets
+  // Full-scale, saturating, impulse, low-amplitude and parabola fit sets
   task automatic test_fullscale();
-    string sets [4];
+    string sets [5];
     sets[0] = "fullscale";
     sets[1] = "saturate";
     sets[2] = "impulse";
     sets[3] = "small";
+    sets[4] = "fits";
     foreach (sets[i]) begin
       begin_set(sets[i]);
       for (int pair = 0; pair < set_pairs; pair++) begin
@@ -1473,6 +1498,27 @@ module rcor_tb;
     wait_results(RESULT_WAIT);
     wait_idle();
     check_core_registers("after the pair on the kept configuration");
+
+    // One command after both resets leaves both toggles at 1, and a register reset of 3 ns clears only
+    // the request toggle. The core side must stay clear until its synchronizer holds the 0, or it takes
+    // the stale request again: START would rearm the core after the framing event and CLEAR would drop
+    // FRAME_COUNT.
+    note("register reset of 3 ns after one command");
+    pulse_reset(1'b1, 1'b1, RESET_LONG);
+    repeat (6) @(negedge clk_cfg);
+    write_reg(ADDR_TILES, 0);
+    write_reg(ADDR_CENTRE, 32'h155);
+    command(CMD_START | CMD_CLEAR);
+    source_queue[0].push_back({1'b0, 32'h0});
+    while (source_queue[0].size() != 0) @(posedge clk_core);
+    wait_core(20);
+    short_register_reset(3.0);
+    wait_core(200);
+    repeat (8) @(negedge clk_cfg);
+    check_reg(ADDR_CENTRE, 0, "CENTRE after a register reset of 3 ns");
+    check_reg(ADDR_TILES, 0, "TILES after a register reset of 3 ns");
+    check_status(ST_ENGINE, 32'h0, "after a register reset of 3 ns");
+    check_core_registers("after a register reset of 3 ns");
   endtask
 
   // Register port
