@@ -124,7 +124,7 @@ check-floorplan-fail: $(BUILD_DIR)/place.odb
 # The clock tree stage runs in three sessions: the tree builder cannot build the memory tree in the
 # session that built the register trees, and scan shift hold is repaired under its own SDC.
 SHIFT_SDC ?= constraints/rcor_shift.sdc
-.PHONY: cts global-route route finish gds layout-png flow-route
+.PHONY: cts global-route route eco finish gds layout-png flow-route
 ROUTE_FLOW_FILES := flow/load.tcl flow/report.tcl $(FUNC_SDC)
 
 cts: $(BUILD_DIR)/shift_hold.odb
@@ -152,7 +152,13 @@ $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/shift_hold.odb flow/global_route.tcl
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/global_route.odb flow/route.tcl $(ROUTE_FLOW_FILES)
 	$(call run_stage,route)
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/route.odb flow/finish.tcl $(ROUTE_FLOW_FILES) scripts/clock_report.tcl
+eco: $(BUILD_DIR)/eco.odb
+
+# Last repair on the extracted routed wires, with the changed nets routed again
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl $(ROUTE_FLOW_FILES)
+	$(call run_stage,eco)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb flow/finish.tcl $(ROUTE_FLOW_FILES) scripts/clock_report.tcl
 	$(call run_stage,finish)
 	CLOCK_DATABASE=$@ CLOCK_REPORT=$(REPORTS)/final_clocks.txt \
 	  $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/final_clocks.log 2>&1

@@ -52,9 +52,14 @@ set_input_delay {*}$cfg_edge -min 0.0 $register_inputs
 set_output_delay {*}$cfg_edge -max 11.0 $register_outputs
 set_output_delay {*}$cfg_edge -min 0.0 $register_outputs
 
-# Scan data has no function while scan_enable is 0; the shift mode times these ports
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan ports: they carry no data while scan_enable is 0, but their paths to and from the chain
+# ends stay timed, with the north stream budget, so that hold holds in this mode too
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core_edge -max 3.0 $scan_inputs
+set_input_delay {*}$core_edge -min 0.0 $scan_inputs
+set_output_delay {*}$core_edge -max 3.0 $scan_outputs
+set_output_delay {*}$core_edge -min 0.0 $scan_outputs
 
 # Resets are asserted asynchronously and released through two-flop synchronizers in
 # each domain, so the ports get a bound in place of a clocked budget, and no hold check
@@ -73,9 +78,11 @@ set_max_delay 7.518 -ignore_clock_latency -from $core_to_cfg -to [get_clocks clk
 set_false_path -hold -from $core_to_cfg -to [get_clocks clk_cfg]
 
 # Scan chains pass from clk_cfg to clk_core only through lockup latches, whose outputs feed
-# only scan inputs, and only shift with scan_enable high, so the latch outputs are not timed
-# in this mode. Before stitching there are no latches and nothing is excepted.
+# only scan inputs and shift only with scan_enable high. In this mode the clocks are unrelated,
+# so the latch outputs get the crossings' bound and no hold check. Before stitching there are no
+# latches and nothing is excepted.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches] > 0} {
-  set_false_path -from $lockup_latches
+  set_max_delay 7.518 -ignore_clock_latency -from $lockup_latches -to [get_clocks clk_core]
+  set_false_path -hold -from $lockup_latches -to [get_clocks clk_core]
 }

@@ -34,6 +34,8 @@ load_ff = 10
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

@@ -1,0 +1,117 @@
+# Global routing
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/report.tcl
+set ::clock_tree_built 1
+load_stage $::env(BUILD_DIR)/shift_hold.odb
+# Scale wire capacitance by corner, as sign-off extracts it
+set_corner_rc
+set block [ord::get_db_block]
+set congestion_report $::env(BUILD_DIR)/reports/congestion.rpt
+file mkdir [file dirname $congestion_report]
+
+# Route and return the total overflow from the congestion table, which only -verbose prints
+# The router stops with an error on overflow that it cannot remove, incremental runs too, and any
+# overflow left in the table fails here as well.
+proc route_globally {args} {
+  utl::teeStringBegin
+  set failed [catch {global_route {*}$args} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error "global routing failed: $message"
+  }
+  set overflow ""
+  foreach line [split $log "\n"] {
+    if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> value]} {
+      set overflow $value
+    }
+  }
+  if {$overflow eq ""} {
+    error "no congestion table in the global router's output"
+  }
+  if {$overflow != 0} {
+    error "global routing left an overflow of $overflow"
+  }
+  return $overflow
+}
+
+# Reserve routing resources
+# Metal2 carries the cell pins and crowding it slows detailed routing, so it keeps the most space.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+# Route
+pin_access
+set overflow [route_globally -congestion_iterations 100 -congestion_report_file $congestion_report -verbose]
+puts "global_route: overflow $overflow before repair"
+
+# Repair slew and capacitance with routed parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+# Repair setup and hold with routed parasitics
+# Nets that the repair changes are timed from placement until they are routed again, and the routed
+# slack then reads worse, so up to three rounds are run until the slow corner stays positive.
+set hold_buffers 0
+set memory_hold_buffers 0
+set cells_before [llength [$block getInsts]]
+estimate_parasitics -global_routing
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing -setup -match_cell_footprint -setup_margin 0.2 -max_utilization 70 -repair_tns 100 \
+    -sequence unbuffer,sizeup,swap,buffer,clone,split
+  set existing [instance_set]
+  repair_timing -hold -match_cell_footprint -hold_margin 0.05 -max_utilization 75
+  lassign [count_new_instances $existing] added at_memory
+  incr hold_buffers $added
+  incr memory_hold_buffers $at_memory
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
+  puts "global_route: repair round $round, slow setup [slack_ns slow max] ns, fast hold [slack_ns fast min] ns"
+  if {[sta::worst_slack_scene [sta::find_scene slow] max] >= 0} {
+    break
+  }
+}
+puts "global_route: [expr {[llength [$block getInsts]] - $cells_before}] more cells from repair, $hold_buffers hold buffers"
+
+# Repair slew, capacitance and fanout again
+# Buffer removal during timing repair can merge the loads of a buffer tree onto one weak driver.
+estimate_parasitics -global_routing
+repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+# Repair antennas
+# Diodes are placed and routed incrementally by the repair itself.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
+check_antennas -report_file $::env(BUILD_DIR)/reports/global_route_antennas.txt
+set antenna_nets [ant::antenna_violation_count]
+puts "global_route: $antenna_nets nets over the antenna ratio after repair"
+
+# Report
+estimate_parasitics -global_routing
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 3
+set memory_inputs [get_pins -of_objects [get_cells u_bank_*/u_sram] -filter "direction == input"]
+write_summary global_route [list \
+  overflow $overflow \
+  hold_buffers $hold_buffers \
+  memory_hold_buffers $memory_hold_buffers \
+  antenna_diodes [llength [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_antennanp"]] \
+  antenna_nets $antenna_nets \
+  sram_hold_slow_ns [worst_slack_to $memory_inputs slow min] \
+  sram_hold_fast_ns [worst_slack_to $memory_inputs fast min]]
+save_stage global_route
