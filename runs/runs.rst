@@ -55,3 +55,14 @@ does not produce.
      - \-
      - 506,029 at synthesis
      - `P03 <two_stage_multiply.rst>`_
+   * - S01
+     - 875fa2c, stages as run (see record)
+     - GDS, whole sign-off
+     - 37,307
+     - -1.109
+     - -24.92
+     - -0.012 (slow)
+     - 0
+     - 0
+     - 689,858 routed
+     - `S01 <first_signoff.rst>`_
