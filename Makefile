@@ -155,10 +155,12 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/global_route.odb flow/route.tcl $(ROUTE_FLO
 eco: $(BUILD_DIR)/eco.odb
 
 # Last repair on the extracted routed wires, with the changed nets routed again
+# Not yet in the chain to final.odb: its first run stopped in detailed routing with DRT-1010
+# (non-orthogonal wires at the SRAM pins), so finish still reads route.odb.
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl $(ROUTE_FLOW_FILES)
 	$(call run_stage,eco)
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb flow/finish.tcl $(ROUTE_FLOW_FILES) scripts/clock_report.tcl
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/route.odb flow/finish.tcl $(ROUTE_FLOW_FILES) scripts/clock_report.tcl
 	$(call run_stage,finish)
 	CLOCK_DATABASE=$@ CLOCK_REPORT=$(REPORTS)/final_clocks.txt \
 	  $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/final_clocks.log 2>&1

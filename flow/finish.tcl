@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 set ::clock_tree_built 1
-load_stage $::env(BUILD_DIR)/eco.odb
+load_stage $::env(BUILD_DIR)/route.odb
 
 # Fill the rows
 # Plain fill only, because the kit's decap cells break M1.b.

@@ -253,8 +253,14 @@ foreach net [$block getNets] {
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      set via [$decoder getTechVia]
-      set layer [expr {$via ne "NULL" ? [$via getTopLayer] : [$decoder getLayer]}]
+      # Ask a via only on a via opcode; the decoder crashes when asked on a path
+      if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+        set layer [[$decoder getTechVia] getTopLayer]
+      } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+        set layer [[$decoder getBlockVia] getTopLayer]
+      } else {
+        set layer [$decoder getLayer]
+      }
       if {[above_top $layer]} {
         lappend above "[$net getName] wire on [$layer getName]"
         break

@@ -7,46 +7,62 @@ scan and one from the stored reference) it takes both 2D FFTs, multiplies the
 measurement spectrum by the conjugate of the reference spectrum, transforms
 the product back and reports the correlation peak, with 8 fractional bits on
 each axis, as one 64-bit result word. The block is one flat level, `rcor`,
-with 34,000 logic cells and eight 256x32 two-port SRAMs.
+with 37,300 logic cells and eight 256x32 two-port SRAMs.
 
-![Placed rcor, cells coloured by unit: lanes red and orange, crossbars blue, peak tracker green, sequencer purple, SRAMs yellow](runs/place.png)
+![Routed rcor: the eight SRAMs in two rows along the long edges, the engine between them](runs/layout.png)
 
-Placement of run P02 (commit 8e19245), drawn by `scripts/placement_png.py`.
+Routed layout of run S01, drawn from its GDS by `scripts/layout_png.py`.
+
+**The design is not signed off.** One whole sign-off run (S01) has been made
+on the routed, scanned and clock-treed design with its GDS. DRC, LVS, IR drop,
+equivalence, gate simulation, the bench, coverage and mutants pass; setup and
+hold timing at the slow corner, slews and three constraint items fail, and
+each stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit named. The design is not
-signed off: it has been placed but not yet taken through the clock tree,
-routing and a whole sign-off run.
+Figures come from the runs named; `runs/runs.rst` gives each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core period at the slow corner, 5% OCV, 0.23 ns uncertainty | 7.518 ns | WNS -0.28 ns after placement, ideal clocks (trial bar: -0.376 ns) | P02, 8e19245 |
-| clk_cfg period | 20 ns | met after placement | P02 |
-| Hold, fast corner | 0 ns | not measured (no clock tree yet) | |
-| Cycles from first sample to result | at most 9,800 | 9,414 | bench `workload`, signoff `--only bench` |
-| Read address to bank write | at most 12 cycles | 10 by design (plan, Lane pipeline); no measuring script yet | |
-| Logic cells | about 31,000 (ceiling 62,000) | 34,093, `LANES` = 2 | P02 |
-| Outline | 4:1 at 52% starting utilization | core 3,064.32 x 771.12 um, 52.0% at the floorplan | P02 |
-| Layers | Metal1 to TopMetal1 | routing set to Metal2 to TopMetal1; not routed yet | P02 |
-| Static IR drop | 3% per rail | not analysed | |
-| Scan | four chains within 10% | flops replaced; chains not stitched | P02 |
-| Line and branch coverage | 90% | 99.8% and 99.7% | signoff `--only coverage` |
+| clk_core at the slow corner, 5% OCV, 0.23 ns uncertainty | 7.518 ns | setup slack -1.109 ns after routing, extracted (open) | S01 |
+| clk_cfg | 20 ns | met (the worst paths are clk_core's) | S01 |
+| Hold, every corner | 0 ns | -0.012 ns at the slow corner on 7 SRAM inputs (open); +0.014 ns fast | S01 |
+| Trial bar: placed WNS | at least -0.376 ns | +0.11 ns (P03), -0.28 ns (P02) | P03 |
+| Cycles from first sample to result | at most 9,800 | 9,426 | S01, bench `workload` |
+| Read address to bank write | at most 12 cycles | 11 | `scripts/latency.sh` |
+| Logic cells | about 31,000 (ceiling 62,000) | 37,307 with `LANES` = 2 | S01 |
+| Outline | 4:1 at 52% starting utilization | core 3,121.44 x 786.24 um, die 3,140.64 x 801.36 um (2.517 mm2) | S01 |
+| Layers | Metal1 to TopMetal1 | no shape above TopMetal1 | S01 |
+| Static IR drop | 3% per rail | 0.19% VDD, 0.15% VSS | S01 |
+| DRC, LVS | clean | 0 markers, LVS match | S01 |
+| Scan | four chains within 10% | four chains of 915 flops, two lockup latches; shift simulation passes | stitch stage |
+| Slice placement | two rows, bit order | holds at placement; routed check in `make slice-check` | P03 |
+| Coverage | 90% of lines and branches | 99.77% and 99.69% | S01 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | S01 |
+| Power on the workload | (no limit) | 69.2 mW at the typical corner | S01 |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`), the bit-exact model and its vector sets, the
-RTL of every unit at full size, the self-checking bench (eight runs, passing
-under sign-off with `tile_cycles` 9,414), and the flow through detailed
-placement on the designed floorplan with placed slow-corner timing inside 5%
-of the period.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and review
+table (`doc/design_review.rst`), the bit-exact model and vector sets, the RTL
+at full size, the bench (eight runs), the flow from synthesis to GDS with its
+own stages, one whole sign-off run, the project's own scripts (floorplan and
+slice check, four-state simulation, scan shift simulation, pass latency,
+clock report) and the CI.
 
-Open: scan stitching, clock trees with the SRAM clocks brought ahead of their
-slice registers, routing, GDS, the whole sign-off run, the slice check after
-routing, the latency script, IR drop, and RTL freeze. The last 0.28 ns of
-setup sits in the lanes' multiply stage. See `runs/runs.rst` for the run
-table.
+Open, each in `signoff/pending` with its figure: setup at the slow corner
+(-1.109 ns), hold at the slow corner on seven SRAM inputs (-0.012 ns), 75
+slews and 4 capacitances at the slow corner, one clock pin's slew at the
+typical corner, the scan inputs' port buffers, and the SDC items that S01
+found, which are fixed in the SDC but not yet run whole. The ECO stage
+(`flow/eco.tcl`, repair on the extracted wires) is the next step; the crossbar
+clock-gate enables may need a registered enable in the RTL.
+
+RTL freeze is declared at commit 34448fe: the RTL has not changed since, and
+any change needs a reason from a report, a review or a failing test. The
+outline was computed from the cell area at freeze (52% starting utilization,
+4:1) and is the one above.
 
 ## Using it
 
@@ -57,19 +73,21 @@ sign-off and which the project needs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks run on every landing (below); `.ci/run` calls it |
+| `make ci` | the checks of every landing; `.ci/run` calls it |
+| `make signoff` | rebuilds everything from a clean checkout to GDS, runs `signoff run signoff/rcor.toml` and the project's own scripts |
+| `make flow-place`, `make flow-route` | the flow through placement, and through GDS |
 | `python3 model/test_model.py` | the model's own tests |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
-| `make flow-place` | synthesis through detailed placement, with the floorplan check |
-| `signoff run signoff/rcor.toml --only lock,design,bench` | the bench under sign-off |
 
 `make ci` runs the model tests, the unit benches of the lane, crossing and
-peak tracker, `signoff run --only lock,design,bench,coverage,mutants`, the
-flow through detailed placement (which fails on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected supply),
-the floorplan and scan check and its spoiled-database demonstration,
-`signoff run --early` on the placed database, and the four-state Icarus
-simulation with its cut-reset demonstration.
+peak tracker, the pass-latency probe, `signoff run --only
+lock,design,bench,coverage,mutants`, the flow through detailed placement and
+scan stitching (it fails on an unconstrained endpoint, a constraint that
+matches nothing, an illegal macro or an unconnected supply), the floorplan,
+slice and scan check with its spoiled-database demonstration, `signoff run
+--early` on the placed database, and the four-state Icarus simulation with
+its cut-reset demonstration. Each project check is also shown to fail on a
+bad input there.
 
 ## Layout of the repository
 
@@ -78,10 +96,10 @@ simulation with its cut-reset demonstration.
 | `doc/` | plan (the specification, floorplan and clocking), interface, design review |
 | `model/` | bit-exact reference model, its tests, the vector generator |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level bench |
-| `tests/` | vector sets (`cases/`), unit benches, the four-state bench |
+| `tb/` | top-level bench and its survivor notes |
+| `tests/` | vector sets (`cases/`), unit benches, four-state, scan and latency benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and the project's Tcl stages |
-| `scripts/` | cell count, outline, floorplan check, four-state run, pictures |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `scripts/` | checks, reports and pictures |
+| `signoff/` | sign-off configuration, the specification's limits, pending items |
 | `runs/` | run table and records |
