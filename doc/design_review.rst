@@ -107,8 +107,11 @@ commit 604f009, and the unit benches with their run scripts.
      - Each SRAM clock is brought about 0.9 ns ahead of its slice registers,
        and tie cells are shared and placed clear of the slice rows.
      - after the clock tree: min-delay report to the SRAM pins at both
-       corners, hold-buffer count, slice check
-     - not built yet
+       corners, hold-buffer count, slice check (run S01: SRAM clocks 0.90 to
+       1.00 ns ahead at slow, 253 of 331 hold buffers at SRAM inputs, slice
+       check clean on the routed database)
+     - failed: 7 SRAM inputs miss hold by up to 0.012 ns at the slow corner
+       in S01
    * - RV-10
      - medium
      - The size ceiling of 62,000 cells allows a netlist three times the
