@@ -24,9 +24,9 @@ REPORTS := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 OPENROAD := /usr/bin/time -f "elapsed %e s, peak %M kB" openroad -no_init -exit -threads $(THREADS)
 
-# Outline, computed from the synthesized area until it is fixed at RTL freeze
-CORE_WIDTH ?=
-CORE_HEIGHT ?=
+# Outline, fixed at RTL freeze (commit 34448fe) from its cell area at 52% starting utilization, 4:1
+CORE_WIDTH ?= 3121.44
+CORE_HEIGHT ?= 786.24
 OUTLINE := $(BUILD_DIR)/outline.mk
 outline_value = $(if $($(1)),$($(1)),$$(sed -n 's/^$(1) = //p' $(OUTLINE)))
 

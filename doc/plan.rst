@@ -581,10 +581,13 @@ Floorplan
 ---------
 
 The outline is a 4:1 rectangle, long axis east to west. It is fixed at RTL
-freeze from the measured cell area at 52% starting utilization. With the
-trial estimate of about 650,000 um2 of cells and 770,000 um2 of SRAM (eight
-macros of 702.83 x 136.97 um), the core is about 2.7 mm2, roughly 3,300 by
-820 um.
+freeze from the measured cell area at 52% starting utilization. The RTL was
+frozen at commit 34448fe, whose synthesis gives 506,029 um2 of cells; with
+the SRAMs' 770,133 um2 that makes a core of 3,121.44 by 786.24 um, and a die
+of 3,140.64 by 801.36 um (2,516,783 um2). After freeze, a change to the RTL
+needs a reason from a report, a review or a failing test. The trial
+estimate was about 650,000 um2 of cells and 770,000 um2 of SRAM (eight macros
+of 702.83 x 136.97 um), a core of about 2.7 mm2.
 
 Tile M's banks form the north row in R0 orientation, so that their pins (all
 on the bottom edge, Metal2) face south into the logic. Tile R's banks form
