@@ -87,3 +87,22 @@ Fixes that followed
   again. Its run on this database is recorded in the run table when it ends.
 * Not yet done: a registered enable for the crossbar clock gates, which
   would need an RTL change, and a repair of the one slow clock pin.
+
+ECO trial (E01)
+---------------
+
+``flow/eco.tcl`` ran on S01's ``route.odb`` with the SDC of 875fa2c, which now
+times the scan ports in func mode. Extraction read setup at -5.551 ns before
+repair (the scan port budgets add paths that S01 did not time; the worst path
+was not examined before the run stopped). The stage buffered the four scan
+inputs, repaired slew, setup and hold (1,999 cells new, resized or moved;
+3,455 nets unrouted for routing again) and then stopped in detailed routing::
+
+  [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(38.4, 144.4) end=(38.86, 144.48),
+                   layer Metal2 on net u_bank_r0/tie_low_0_net
+  ...
+  Error: eco.tcl, 84 DRT-1010
+
+All 62 such wires end at an SRAM pin row (y = 144.4 or 656.96 um), on tie and
+slice nets that the repair did not touch. Not yet diagnosed; the stage is
+kept out of the chain to ``final.odb`` until it routes.

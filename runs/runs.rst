@@ -66,3 +66,14 @@ does not produce.
      - 0
      - 689,858 routed
      - `S01 <first_signoff.rst>`_
+   * - E01
+     - 875fa2c
+     - ECO on S01's route.odb, stopped in detailed route
+     - 37,307
+     - -5.551 before repair
+     - \-
+     - \-
+     - \-
+     - DRT-1010
+     - \-
+     - `S01 <first_signoff.rst>`_ (last section)
