@@ -104,5 +104,6 @@ inputs, repaired slew, setup and hold (1,999 cells new, resized or moved;
   Error: eco.tcl, 84 DRT-1010
 
 All 62 such wires end at an SRAM pin row (y = 144.4 or 656.96 um), on tie and
-slice nets that the repair did not touch. Not yet diagnosed; the stage is
+slice nets; whether the repair touched them was not checked. Not yet
+diagnosed; the stage is
 kept out of the chain to ``final.odb`` until it routes.
