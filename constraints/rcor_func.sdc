@@ -54,10 +54,15 @@ set_output_delay {*}$cfg_edge -min 0.0 $register_outputs
 
 # Scan ports: they carry no data while scan_enable is 0, but their paths to and from the chain
 # ends stay timed, with the north stream budget, so that hold holds in this mode too
-set scan_inputs [get_ports {scan_in[*]}]
+# Chains 2 and 3 begin on clk_cfg flops, since the stitch stage puts the register file's flops
+# at the head of those chains, so their inputs are timed against clk_cfg.
+set scan_core_inputs [get_ports {scan_in[0] scan_in[1]}]
+set scan_cfg_inputs [get_ports {scan_in[2] scan_in[3]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_edge -max 3.0 $scan_inputs
-set_input_delay {*}$core_edge -min 0.0 $scan_inputs
+set_input_delay {*}$core_edge -max 3.0 $scan_core_inputs
+set_input_delay {*}$core_edge -min 0.0 $scan_core_inputs
+set_input_delay {*}$cfg_edge -max 3.0 $scan_cfg_inputs
+set_input_delay {*}$cfg_edge -min 0.0 $scan_cfg_inputs
 set_output_delay {*}$core_edge -max 3.0 $scan_outputs
 set_output_delay {*}$core_edge -min 0.0 $scan_outputs
 

@@ -69,6 +69,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Route every net at an SRAM pin or a port again too: the router joins those off-grid pins with
+# short diagonal jogs, which it cannot read back (DRT-1010)
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set touched_nets $net 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched_nets $net 1
+    }
+  }
+}
 foreach net [dict keys $touched_nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
