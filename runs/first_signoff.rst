@@ -107,3 +107,17 @@ All 62 such wires end at an SRAM pin row (y = 144.4 or 656.96 um), on tie and
 slice nets; whether the repair touched them was not checked. Not yet
 diagnosed; the stage is
 kept out of the chain to ``final.odb`` until it routes.
+
+Two more trials followed, each on S01's ``route.odb``:
+
+* E02, with the wires of every net at an SRAM pin removed before routing:
+  setup read -1.109 ns before repair once the scan inputs of chains 2 and 3
+  were timed against clk_cfg (the -5.551 ns of E01 was ``scan_in[3]`` timed
+  against clk_core into a clk_cfg flop). The repair touched 1,717 cells, and
+  routing stopped again on DRT-1010, now at port pins (``cfg_rdata[0]``,
+  ``res_data[46]``).
+* E03, with the wires of port nets removed as well (4,409 nets): the first
+  detailed-routing iteration ended with 431,767 violations, against 12,283 in
+  the first iteration of the full route, and the run was stopped by hand as
+  not converging. The incremental global route probably gave the freed nets
+  no usable guides; this was not checked.

@@ -77,3 +77,25 @@ does not produce.
      - DRT-1010
      - \-
      - `S01 <first_signoff.rst>`_ (last section)
+   * - E02
+     - 875fa2c with fixes of this record
+     - ECO, stopped in detailed route
+     - 37,307
+     - -1.109 before repair
+     - \-
+     - \-
+     - \-
+     - DRT-1010
+     - \-
+     - `S01 <first_signoff.rst>`_ (last section)
+   * - E03
+     - HEAD of this record's commit
+     - ECO, stopped by hand
+     - 37,307
+     - -1.109 before repair
+     - \-
+     - \-
+     - \-
+     - 431,767 after iteration 1
+     - \-
+     - `S01 <first_signoff.rst>`_ (last section)

@@ -56,9 +56,10 @@ Open, each in `signoff/pending` with its figure: setup at the slow corner
 slews and 4 capacitances at the slow corner, one clock pin's slew at the
 typical corner, the scan inputs' port buffers, and the SDC items that S01
 found, which are fixed in the SDC but not yet run whole. The ECO stage
-(`flow/eco.tcl`, repair on the extracted wires, run E01) stopped in detailed
-routing with DRT-1010 on wires at the SRAM pins, so it is not yet in the chain
-to `final.odb`; making it route is the next step. The crossbar clock-gate
+(`flow/eco.tcl`, repair on the extracted wires, runs E01 to E03) repairs, but
+its incremental routing has not yet completed: it stopped on DRT-1010 at
+off-grid pins, and then did not converge. It is not in the chain to
+`final.odb`; making it route is the next step. The crossbar clock-gate
 enables may need a registered enable in the RTL, which would end the freeze
 for a reason that run S01 gives.
 
