@@ -190,9 +190,9 @@ model-test:
 	python3 model/test_model.py
 
 unit-test:
-	bash tests/unit/lane/run.sh
-	bash tests/unit/cdc/run.sh
-	bash tests/unit/peak/run.sh
+	BUILD_DIR= bash tests/unit/lane/run.sh
+	BUILD_DIR= bash tests/unit/cdc/run.sh
+	BUILD_DIR= bash tests/unit/peak/run.sh
 
 function:
 	signoff run signoff/rcor.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -212,8 +212,8 @@ scan-shift: $(BUILD_DIR)/stitched.odb
 # Pass latency, read address to bank write, against the limit of 12 cycles; the probe
 # must also fail against a limit below the design's 10
 latency:
-	bash scripts/latency.sh 12
-	if bash scripts/latency.sh 9 > build/latency-fail.log 2>&1; then \
+	BUILD_DIR= bash scripts/latency.sh 12
+	if BUILD_DIR= bash scripts/latency.sh 9 > build/latency-fail.log 2>&1; then \
 	  echo "latency: the probe passed a limit of 9 cycles"; exit 1; fi
 	@echo "latency: the probe fails a limit of 9 cycles, as it must"
 
@@ -226,7 +226,7 @@ signoff: flow-route
 	@failed=""; \
 	signoff run signoff/rcor.toml -j $(THREADS) -D flow=$(FLOW_REL) --out $(SIGNOFF_OUT)/rcor || failed="$$failed signoff"; \
 	$(MAKE) slice-check || failed="$$failed slice-check"; \
-	bash scripts/latency.sh 12 || failed="$$failed latency"; \
+	BUILD_DIR= bash scripts/latency.sh 12 || failed="$$failed latency"; \
 	NETLIST=$(ORFS_RESULTS)/1_2_yosys.v bash scripts/fourstate.sh || failed="$$failed fourstate"; \
 	bash scripts/scan_shift.sh --netlist $(BUILD_DIR)/final.v --chains $(REPORTS)/scan_chains.txt || failed="$$failed scan-shift"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

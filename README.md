@@ -36,8 +36,8 @@ Figures come from the runs named; `runs/runs.rst` gives each run's commit.
 | Layers | Metal1 to TopMetal1 | no shape above TopMetal1 | S01 |
 | Static IR drop | 3% per rail | 0.19% VDD, 0.15% VSS | S01 |
 | DRC, LVS | clean | 0 markers, LVS match | S01 |
-| Scan | four chains within 10% | four chains of 915 flops, two lockup latches; shift simulation passes | stitch stage |
-| Slice placement | two rows, bit order | holds at placement; routed check in `make slice-check` | P03 |
+| Scan | four chains within 10% | four chains of 1,041 to 1,042 flops, two lockup latches; the shift simulation passes on S01's final netlist | S01, `scripts/scan_shift.sh` |
+| Slice placement | two rows, bit order | holds on S01's routed database: 2,106 registers, 158 slices | S01, `make slice-check` |
 | Coverage | 90% of lines and branches | 99.77% and 99.69% | S01 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | S01 |
 | Power on the workload | (no limit) | 69.2 mW at the typical corner | S01 |
