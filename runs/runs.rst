@@ -99,3 +99,14 @@ does not produce.
      - 431,767 after iteration 1
      - \-
      - `S01 <first_signoff.rst>`_ (last section)
+   * - S02
+     - 66a76fc constraints, S01 layout
+     - whole sign-off, --record
+     - 37,307
+     - -1.109
+     - -24.92
+     - -0.012 (slow)
+     - 0
+     - 0
+     - 689,858 routed
+     - `S02 <second_signoff.rst>`_

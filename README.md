@@ -13,11 +13,15 @@ with 37,300 logic cells and eight 256x32 two-port SRAMs.
 
 Routed layout of run S01, drawn from its GDS by `scripts/layout_png.py`.
 
-**The design is not signed off.** One whole sign-off run (S01) has been made
-on the routed, scanned and clock-treed design with its GDS. DRC, LVS, IR drop,
-equivalence, gate simulation, the bench, coverage and mutants pass; setup and
-hold timing at the slow corner, slews and three constraint items fail, and
-each stands in `signoff/pending` with its figure.
+**The design is not signed off.** Two whole sign-off runs (S01, and S02 on
+the same layout with the corrected constraints) have been made on the routed,
+scanned and clock-treed design with its GDS. DRC, LVS, IR drop, equivalence,
+gate simulation, crossings, the constraint checks, the bench, coverage and
+mutants pass; setup and hold timing at the slow corner, slews, capacitances,
+one clock pin's slew and the scan inputs' port buffers fail, and each stands
+in `signoff/pending` with its figure. Figures are as of commit 66a76fc's
+constraints on S01's layout; the README is current at the commit that
+records S02.
 
 ## Targets and results
 
@@ -35,7 +39,7 @@ Figures come from the runs named; `runs/runs.rst` gives each run's commit.
 | Outline | 4:1 at 52% starting utilization | core 3,121.44 x 786.24 um, die 3,140.64 x 801.36 um (2.517 mm2) | S01 |
 | Layers | Metal1 to TopMetal1 | no shape above TopMetal1 | S01 |
 | Static IR drop | 3% per rail | 0.19% VDD, 0.15% VSS | S01 |
-| DRC, LVS | clean | 0 markers, LVS match | S01 |
+| DRC, LVS | clean | 0 markers, LVS match | S01, S02 |
 | Scan | four chains within 10% | four chains of 1,041 to 1,042 flops, two lockup latches; the shift simulation passes on S01's final netlist | S01, `scripts/scan_shift.sh` |
 | Slice placement | two rows, bit order | holds on S01's routed database: 2,106 registers, 158 slices | S01, `make slice-check` |
 | Coverage | 90% of lines and branches | 99.77% and 99.69% | S01 |
@@ -54,8 +58,8 @@ clock report) and the CI.
 Open, each in `signoff/pending` with its figure: setup at the slow corner
 (-1.109 ns), hold at the slow corner on seven SRAM inputs (-0.012 ns), 75
 slews and 4 capacitances at the slow corner, one clock pin's slew at the
-typical corner, the scan inputs' port buffers, and the SDC items that S01
-found, which are fixed in the SDC but not yet run whole. The ECO stage
+typical corner and the scan inputs' port buffers. The SDC items that S01
+found passed in S02. The ECO stage
 (`flow/eco.tcl`, repair on the extracted wires, runs E01 to E03) repairs, but
 its incremental routing has not yet completed: it stopped on DRT-1010 at
 off-grid pins, and then did not converge. It is not in the chain to
