@@ -126,6 +126,87 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# Lend clock time to registers that end failing paths but start easy ones
+# Registers within 0.6 ns of failing, whose own outgoing paths have 1.5 ns to spare, get a delay cell
+# and a buffer ahead of their clock pins, one pair for each leaf net, about 0.8 ns at the slow corner.
+# The margin covers what global routing costs, and the hold lost at their inputs is repaired below.
+# Registers on port paths keep their clock, because port budgets count from the mean arrival.
+estimate_parasitics -placement
+set candidates {}
+foreach path_end [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 5000 \
+    -slack_max 0.6 -path_group clk_core] {
+  lappend candidates [[$path_end path] pin]
+}
+set port_registers [dict create]
+set port_pins {}
+foreach path_end [find_timing_paths -path_delay max -from [all_inputs] -scenes slow -group_path_count 100000] {
+  lappend port_pins [[$path_end path] pin]
+}
+foreach path_end [find_timing_paths -path_delay max -to [all_outputs] -scenes slow -group_path_count 100000] {
+  lappend port_pins [lindex [[$path_end path] pins] end]
+}
+foreach pin $port_pins {
+  if {![$pin is_top_level_port]} {
+    dict set port_registers [get_full_name [$pin instance]] 1
+  }
+}
+set skew_groups [dict create]
+foreach pin $candidates {
+  if {[get_property $pin lib_pin_name] ne "D"} {
+    continue
+  }
+  set terminals [dict create]
+  foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+    dict set terminals [get_property $other lib_pin_name] $other
+  }
+  set outgoing [find_timing_paths -path_delay max -from [dict get $terminals Q] -scenes slow]
+  if {[llength $outgoing] == 0 || [[lindex $outgoing 0] slack] < 1.5e-9} {
+    continue
+  }
+  if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+    continue
+  }
+  set clock_pin [dict get $terminals CLK]
+  dict lappend skew_groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+}
+
+# Build each group's delay cell and buffer at the top level
+# insert_buffer would put them in the registers' module with nets that the hierarchy does not hold,
+# and such nets lose their parasitics in sign-off's extraction. Net names differ from the cell names,
+# because the SPEF name map confuses a net with a cell of the same name.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set skewed 0
+dict for {net_name pins} $skew_groups {
+  set clock_iterms [lmap pin [lsort -unique $pins] {sta::sta_to_db_pin $pin}]
+  set leaf_net [[lindex $clock_iterms 0] getNet]
+  set location [[[$leaf_net getFirstOutput] getInst] getLocation]
+  set delay [odb::dbInst_create $block $delay_master skew_delay_$skewed]
+  set buffer [odb::dbInst_create $block $buffer_master skew_buffer_$skewed]
+  set delayed_net [odb::dbNet_create $block skew_delayed_clock_$skewed]
+  set skewed_net [odb::dbNet_create $block skew_clock_$skewed]
+  foreach net [list $delayed_net $skewed_net] {
+    $net setSigType CLOCK
+  }
+  [$delay findITerm A] connect $leaf_net
+  [$delay findITerm X] connect $delayed_net
+  [$buffer findITerm A] connect $delayed_net
+  [$buffer findITerm X] connect $skewed_net
+  foreach iterm $clock_iterms {
+    $iterm disconnect
+    $iterm connect $skewed_net
+  }
+  foreach inst [list $delay $buffer] {
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+  }
+  incr skewed
+  puts "cts: [llength $clock_iterms] registers on $net_name clocked later"
+}
+puts "cts: $skewed skew groups, [llength [join [dict values $skew_groups]]] registers"
+global_connect
+detailed_placement
+
 # Check clock fanout
 set worst_fanout 0
 foreach net [$block getNets] {
@@ -163,6 +244,7 @@ report_worst_slack -min
 set memory_inputs [get_pins -of_objects [get_cells u_bank_*/u_sram] -filter "direction == input"]
 write_memory_hold_report cts
 write_summary cts [list \
+  skewed_registers [llength [join [dict values $skew_groups]]] \
   hold_buffers $hold_buffers \
   memory_hold_buffers $memory_hold_buffers \
   clock_buffers $clock_buffers \

@@ -57,12 +57,14 @@ global_route -end_incremental -congestion_report_file $congestion_report
 
 # Repair setup and hold with routed parasitics
 # Nets that the repair changes are timed from placement until they are routed again, and the routed
-# slack then reads worse, so up to three rounds are run until the slow corner stays positive.
+# slack then reads worse, so up to three rounds are run, until the slow corner stays positive or a
+# round gains less than 20 ps.
 set hold_buffers 0
 set memory_hold_buffers 0
 set cells_before [llength [$block getInsts]]
 estimate_parasitics -global_routing
 for {set round 1} {$round <= 3} {incr round} {
+  repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
   repair_timing -setup -match_cell_footprint -setup_margin 0.2 -max_utilization 70 -repair_tns 100 \
     -sequence unbuffer,sizeup,swap,buffer,clone,split
   set existing [instance_set]
@@ -74,15 +76,18 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion_report
   estimate_parasitics -global_routing
+  set slack [sta::worst_slack_scene [sta::find_scene slow] max]
   puts "global_route: repair round $round, slow setup [slack_ns slow max] ns, fast hold [slack_ns fast min] ns"
-  if {[sta::worst_slack_scene [sta::find_scene slow] max] >= 0} {
+  if {$slack >= 0 || ($round > 1 && $slack < $last_slack + 20e-12)} {
     break
   }
+  set last_slack $slack
 }
 puts "global_route: [expr {[llength [$block getInsts]] - $cells_before}] more cells from repair, $hold_buffers hold buffers"
 
 # Repair slew, capacitance and fanout again
-# Buffer removal during timing repair can merge the loads of a buffer tree onto one weak driver.
+# Buffer removal during timing repair can merge the loads of a buffer tree onto one weak driver, so
+# each round above begins with this repair too.
 estimate_parasitics -global_routing
 repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 global_route -start_incremental

@@ -32,6 +32,19 @@ proc tns_ns {corner side} {
   return [format %.3f [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side] * 1e9}]]
 }
 
+# Worst and total negative setup slack of one path group at one corner, in ns
+proc group_setup_ns {group corner} {
+  set worst 0.0
+  set total 0.0
+  foreach path_end [find_timing_paths -path_delay max -scenes $corner -path_group $group -sort_by_slack \
+      -group_path_count 100000 -slack_max 0] {
+    set slack [expr {[$path_end slack] * 1e9}]
+    set worst [expr {min($worst, $slack)}]
+    set total [expr {$total + $slack}]
+  }
+  return [list [format %.3f $worst] [format %.3f $total]]
+}
+
 # Standard cell area without fill, and the cell count
 proc cell_area {} {
   set area 0.0
@@ -140,9 +153,12 @@ proc clock_buffer_count {} {
 # Write build/flow/reports/STAGE.txt from the loaded timing and the extra figures given
 proc write_summary {stage extra} {
   lassign [cell_area] area count
+  lassign [group_setup_ns clk_core slow] core_worst core_total
   set figures [list \
     setup_wns_slow_ns [slack_ns slow max] \
     setup_tns_slow_ns [tns_ns slow max] \
+    setup_wns_slow_clk_core_ns $core_worst \
+    setup_tns_slow_clk_core_ns $core_total \
     setup_wns_fast_ns [slack_ns fast max] \
     hold_worst_fast_ns [slack_ns fast min] \
     hold_worst_slow_ns [slack_ns slow min] \
@@ -155,8 +171,8 @@ proc write_summary {stage extra} {
   set file [open $::env(BUILD_DIR)/reports/$stage.txt w]
   puts $file "# $stage stage summary, written by flow/report.tcl"
   foreach {key value} $figures {
-    puts $file [format "%-22s %s" $key $value]
-    puts [format "summary %s: %-22s %s" $stage $key $value]
+    puts $file [format "%-28s %s" $key $value]
+    puts [format "summary %s: %-28s %s" $stage $key $value]
   }
   close $file
 }

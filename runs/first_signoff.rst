@@ -121,3 +121,18 @@ Two more trials followed, each on S01's ``route.odb``:
   the first iteration of the full route, and the run was stopped by hand as
   not converging. The incremental global route probably gave the freed nets
   no usable guides; this was not checked.
+
+Useful skew and per-corner wire RC (T01)
+----------------------------------------
+
+After S02 the clock-tree stage gained useful skew (registers within 0.6 ns of
+failing, whose outgoing paths have more than 1.5 ns to spare, get about
+0.8 ns of clock delay; port registers excluded), and the stages before
+routing scale wire capacitance by corner as sign-off extracts it (x1.12 slow,
+x0.88 fast), so the flow's estimate reads what sign-off reads. A rebuild from
+clock tree to fill in ``build/flow`` gave, by ``signoff run --only timing``
+alone (no DRC, LVS or other group run): setup -0.694 ns at the slow corner
+(37 endpoints, TNS -8.15 ns), SRAM input hold -0.030 ns slow and -0.009 ns
+fast, router DRC 0, overflow 0. The electrical misses remain (80 slews,
+7 capacitances). The pending rows still give S01's figures, since no whole run
+has been made on this layout.
