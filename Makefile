@@ -219,6 +219,8 @@ clean-flow:
 
 # Checks on every landing
 SIGNOFF_OUT := build/signoff
+# A release run gives --release here
+SIGNOFF_FLAGS ?=
 .PHONY: ci model-test unit-test function early fourstate latency
 
 # Every check runs, even after one has failed, and the last line counts them
@@ -276,7 +278,7 @@ FLOW_REL = $(patsubst $(CURDIR)/%,%,$(BUILD_DIR))
 .PHONY: signoff slice-check
 signoff: flow-route handoff
 	@failed=""; \
-	signoff run signoff/rcor.toml -j $(THREADS) -D flow=$(FLOW_REL) --record --out $(SIGNOFF_OUT)/rcor || failed="$$failed signoff"; \
+	signoff run signoff/rcor.toml -j $(THREADS) -D flow=$(FLOW_REL) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rcor || failed="$$failed signoff"; \
 	$(MAKE) slice-check || failed="$$failed slice-check"; \
 	$(MAKE) measures || failed="$$failed measures"; \
 	BUILD_DIR= bash scripts/latency.sh 12 || failed="$$failed latency"; \

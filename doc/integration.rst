@@ -392,10 +392,13 @@ Every input is timed as driven by an ``sg13g2_buf_4`` and every output as
 loaded with 10 fF. A longer chip route or a weaker driver than that is not
 covered, so buffer each port close to the block's edge.
 
-The hand-off SDC counts each budget from the clock's port instead, moved by
-the arrival of the mode's reference register. That arrival differs between
-corners, so each mode has one SDC for each corner, and you must time each
-corner with its own file.
+The hand-off SDC keeps these budgets and names one register of each clock as
+their reference pin, which lies within 20 ps of the mode's own reference
+register at every corner. One SDC of each mode therefore serves every corner. To count
+the budgets from the clock port instead, add the reference register's clock
+arrival at that corner to each input budget and subtract it from each output
+budget, the late arrival for ``-max`` and the early one for ``-min``.
+``make handoff`` logs these arrivals in ``logs/write_sdc_MODE_CORNER.log``.
 
 Scan
 ----

@@ -1,6 +1,6 @@
 # Hand-off views of the routed block
 
-.PHONY: handoff handoff-check-fail handoff-commit handoff-slice-check handoff-force
+.PHONY: handoff handoff-check-fail handoff-commit handoff-slice-check handoff-force handoff-references
 
 # The views are made from the flow's products in BUILD_DIR as they stand. No rule here remakes the
 # flow, so that the views are those of the run that was signed off, and a copied build can be used.
@@ -21,7 +21,8 @@ HANDOFF_SDC_func := $(FUNC_SDC)
 HANDOFF_SDC_shift := $(abspath $(SHIFT_SDC))
 
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(call view,_$(corner).spef))
-HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call view,_$(mode)_$(corner).sdc)))
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(call view,_$(mode).sdc))
+HANDOFF_REFERENCES := flow/handoff_references.txt
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(call view,_$(corner).lib))
 HANDOFF_NETLISTS := $(call view,.v) $(call view,_power.v)
 HANDOFF_SLICE_SCRIPTS := $(HANDOFF)/flow/slices.tcl $(HANDOFF)/flow/load.tcl $(HANDOFF)/scripts/check_floorplan.tcl
@@ -91,24 +92,52 @@ $(HANDOFF_SPEFS) &: $(HANDOFF)/inputs.sha256 scripts/handoff/write_spef.tcl flow
 	done
 	rm -rf $(HANDOFF)/extracted
 
-# Hand-off SDC of each mode at each corner, written in the routed database and checked in sta
+# Hand-off SDC of each mode, written in the routed database and checked in sta at each corner
+# The view holds nothing that depends on the corner, so the three sessions must write the same text.
 handoff_mode = $(word 1,$(subst _, ,$*))
 handoff_corner = $(word 2,$(subst _, ,$*))
-$(call view,_%.sdc): $(HANDOFF)/inputs.sha256 $(HANDOFF_SPEFS) $(call view,.v) $(HANDOFF_SDC_func) $(HANDOFF_SDC_shift) \
-    scripts/handoff/write_sdc.tcl scripts/handoff/check_sdc.tcl scripts/handoff/figures.tcl
+$(HANDOFF_LOGS)/sdc/%.sdc: $(HANDOFF)/inputs.sha256 $(HANDOFF_SPEFS) $(call view,.v) $(HANDOFF_SDC_func) $(HANDOFF_SDC_shift) \
+    $(HANDOFF_REFERENCES) scripts/handoff/write_sdc.tcl scripts/handoff/check_sdc.tcl scripts/handoff/figures.tcl
+	@mkdir -p $(dir $@)
 	HANDOFF_CORNER=$(handoff_corner) HANDOFF_LIB_FILES="$(HANDOFF_LIB_$(handoff_corner))" \
 	  HANDOFF_DATABASE=$(BUILD_DIR)/final.odb HANDOFF_SPEF=$(call view,_$(handoff_corner).spef) \
-	  HANDOFF_MODE_SDC=$(HANDOFF_SDC_$(handoff_mode)) HANDOFF_SDC=$@ \
+	  HANDOFF_MODE_SDC=$(HANDOFF_SDC_$(handoff_mode)) HANDOFF_SDC=$@.new HANDOFF_REFERENCES=$(HANDOFF_REFERENCES) \
 	  HANDOFF_SDC_RESOLVED=$(HANDOFF_LOGS)/$*_resolved.sdc HANDOFF_FIGURES=$(HANDOFF_LOGS)/$*_figures.txt \
 	  $(OPENROAD) scripts/handoff/write_sdc.tcl 2>&1 | tee $(HANDOFF_LOGS)/write_sdc_$*.log
 	HANDOFF_CORNER=$(handoff_corner) HANDOFF_LIB_FILES="$(HANDOFF_LIB_$(handoff_corner))" \
-	  HANDOFF_NETLIST=$(call view,.v) HANDOFF_SPEF=$(call view,_$(handoff_corner).spef) HANDOFF_SDC=$@ \
+	  HANDOFF_NETLIST=$(call view,.v) HANDOFF_SPEF=$(call view,_$(handoff_corner).spef) HANDOFF_SDC=$@.new \
 	  HANDOFF_SDC_RESOLVED=$(HANDOFF_LOGS)/$*_resolved.sdc HANDOFF_FIGURES=$(HANDOFF_LOGS)/$*_figures.txt \
 	  HANDOFF_SDC_READ=$(HANDOFF_LOGS)/$*_read.sdc HANDOFF_FLOW_FIGURES=$(if $(filter func,$(handoff_mode)),$(REPORTS)/final.txt) \
 	  $(HANDOFF_STA) scripts/handoff/check_sdc.tcl 2>&1 | tee $(HANDOFF_LOGS)/check_sdc_$*.txt
+	grep -q "^check_sdc: all checks passed" $(HANDOFF_LOGS)/check_sdc_$*.txt
+	mv $@.new $@
+
+.PRECIOUS: $(HANDOFF_LOGS)/sdc/%.sdc $(HANDOFF_LOGS)/arrivals/%.txt
+$(call view,_%.sdc): $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/sdc/%_$(corner).sdc)
+	for written in $(wordlist 2,$(words $^),$^); do \
+	  cmp $< $$written || { echo "handoff: $$written differs from $<"; exit 1; }; \
+	done
+	cp $< $@
+	@echo "handoff: $(notdir $@) is the same at every corner"
+
+# Reference register of each clock, picked from the routed database
+# Run it after a change that moves the clock tree, and commit the file. The SDC views are not
+# written while a named register lies more than 5 ps from the mode's own reference.
+HANDOFF_ARRIVALS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/arrivals/$(mode)_$(corner).txt))
+$(HANDOFF_LOGS)/arrivals/%.txt: $(HANDOFF)/inputs.sha256 $(HANDOFF_SPEFS) $(HANDOFF_SDC_func) $(HANDOFF_SDC_shift) \
+    scripts/handoff/list_arrivals.tcl
+	@mkdir -p $(dir $@)
+	HANDOFF_CORNER=$(handoff_corner) HANDOFF_LIB_FILES="$(HANDOFF_LIB_$(handoff_corner))" \
+	  HANDOFF_DATABASE=$(BUILD_DIR)/final.odb HANDOFF_SPEF=$(call view,_$(handoff_corner).spef) \
+	  HANDOFF_MODE_SDC=$(HANDOFF_SDC_$(handoff_mode)) HANDOFF_ARRIVALS=$@.new \
+	  $(OPENROAD) scripts/handoff/list_arrivals.tcl 2>&1 | tee $(HANDOFF_LOGS)/list_arrivals_$*.log
+	mv $@.new $@
+
+handoff-references: $(HANDOFF_ARRIVALS) scripts/handoff/pick_references.py
+	python3 scripts/handoff/pick_references.py $(HANDOFF_ARRIVALS) --output $(HANDOFF_REFERENCES)
 
 # Liberty views, one corner a session, from the functional SDC
-$(call view,_%.lib): $(call view,_func_%.sdc) $(call view,_%.spef) scripts/handoff/write_liberty.tcl
+$(call view,_%.lib): $(call view,_func.sdc) $(call view,_%.spef) scripts/handoff/write_liberty.tcl
 	HANDOFF_CORNER=$* HANDOFF_LIB_FILES="$(HANDOFF_LIB_$*)" HANDOFF_DATABASE=$(BUILD_DIR)/final.odb \
 	  HANDOFF_SPEF=$(call view,_$*.spef) HANDOFF_SDC=$< HANDOFF_MODEL_SDC=$(HANDOFF_LOGS)/func_$*_model.sdc \
 	  HANDOFF_LIBERTY=$@ $(OPENROAD) scripts/handoff/write_liberty.tcl 2>&1 | tee $(HANDOFF_LOGS)/write_liberty_$*.log
@@ -145,7 +174,7 @@ spoiled_sdc_check = HANDOFF_CORNER=slow HANDOFF_LIB_FILES="$(HANDOFF_LIB_slow)" 
   HANDOFF_SPEF=$(call view,_slow.spef) HANDOFF_SDC=$(HANDOFF_SPOILED)/$(1).sdc HANDOFF_SDC_READ=$(HANDOFF_SPOILED)/$(1)_read.sdc \
   HANDOFF_SDC_RESOLVED=$(HANDOFF_LOGS)/func_slow_resolved.sdc HANDOFF_FIGURES=$(HANDOFF_LOGS)/func_slow_figures.txt \
   $(HANDOFF_STA) scripts/handoff/check_sdc.tcl
-handoff-check-fail: $(call view,.lef) $(call view,_func_slow.sdc) $(HANDOFF_LIBS)
+handoff-check-fail: $(call view,.lef) $(call view,_func.sdc) $(HANDOFF_LIBS)
 	rm -rf $(HANDOFF_SPOILED) && mkdir -p $(HANDOFF_SPOILED)
 	python3 scripts/handoff/spoil_lef.py $(call view,.lef) $(HANDOFF_SPOILED) > $(HANDOFF_SPOILED)/lef_items.txt
 	while read spoil item; do \
@@ -156,7 +185,7 @@ handoff-check-fail: $(call view,.lef) $(call view,_func_slow.sdc) $(HANDOFF_LIBS
 	    { echo "handoff-check-fail: $$spoil did not fail $$item"; exit 1; }; \
 	  echo "handoff-check-fail: $$spoil fails $$item"; \
 	done < $(HANDOFF_SPOILED)/lef_items.txt
-	python3 scripts/handoff/spoil_sdc.py $(call view,_func_slow.sdc) $(HANDOFF_SPOILED) > $(HANDOFF_SPOILED)/sdc_items.txt
+	python3 scripts/handoff/spoil_sdc.py $(call view,_func.sdc) $(HANDOFF_SPOILED) > $(HANDOFF_SPOILED)/sdc_items.txt
 	while read spoil item; do \
 	  if $(call spoiled_sdc_check,$$spoil) > $(HANDOFF_SPOILED)/$$spoil.txt 2>&1; then \
 	    echo "handoff-check-fail: the SDC check passed $$spoil"; exit 1; fi; \
@@ -164,6 +193,19 @@ handoff-check-fail: $(call view,.lef) $(call view,_func_slow.sdc) $(HANDOFF_LIBS
 	    { echo "handoff-check-fail: $$spoil did not fail $$item"; exit 1; }; \
 	  echo "handoff-check-fail: $$spoil fails $$item"; \
 	done < $(HANDOFF_SPOILED)/sdc_items.txt
+	awk '$$1 == "clk_cfg" { cfg = $$2 } $$1 !~ /^#/ { lines[++count] = $$0 } \
+	  END { if (!cfg) exit 1; for (i = 1; i <= count; i++) { split(lines[i], word, " "); \
+	  print (word[1] == "clk_core" ? "clk_core " cfg " 0" : lines[i]) } }' \
+	  $(HANDOFF_REFERENCES) > $(HANDOFF_SPOILED)/references.txt
+	if HANDOFF_CORNER=slow HANDOFF_LIB_FILES="$(HANDOFF_LIB_slow)" HANDOFF_DATABASE=$(BUILD_DIR)/final.odb \
+	    HANDOFF_SPEF=$(call view,_slow.spef) HANDOFF_MODE_SDC=$(HANDOFF_SDC_func) HANDOFF_SDC=$(HANDOFF_SPOILED)/moved_reference.sdc \
+	    HANDOFF_REFERENCES=$(HANDOFF_SPOILED)/references.txt HANDOFF_SDC_RESOLVED=$(HANDOFF_SPOILED)/moved_reference_resolved.sdc \
+	    HANDOFF_FIGURES=$(HANDOFF_SPOILED)/moved_reference_figures.txt \
+	    $(OPENROAD) scripts/handoff/write_sdc.tcl > $(HANDOFF_SPOILED)/moved_reference.txt 2>&1; then \
+	  echo "handoff-check-fail: the SDC writer took a clk_cfg register as the clk_core reference"; exit 1; fi
+	grep -q "reference register of clk_core lies" $(HANDOFF_SPOILED)/moved_reference.txt || \
+	  { echo "handoff-check-fail: a clk_cfg register as the clk_core reference did not stop the writer"; exit 1; }
+	@echo "handoff-check-fail: a clk_cfg register as the clk_core reference stops the SDC writer"
 	if python3 scripts/handoff/check_liberty.py slow=$(call view,_slow.lib) typ=$(call view,_typ.lib) \
 	    fast=$(call view,_slow.lib) > $(HANDOFF_SPOILED)/liberty.txt 2>&1; then \
 	  echo "handoff-check-fail: the Liberty check passed the slow view as the fast one"; exit 1; fi

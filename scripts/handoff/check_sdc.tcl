@@ -46,7 +46,7 @@ result [expr {[llength $complaints] == 0}] sdc.read \
 read_spef $::env(HANDOFF_SPEF)
 
 # Every constraint of the mode's SDC is here, object for object
-# Port delays differ in value and reference pin by design, so only their clock, side and port are compared.
+# Port delays name another reference register by design, so the reference pin is left out.
 proc constraint_lines {path} {
   set file [open $path]
   set text [string map [list "\\\n" " "] [read $file]]
@@ -57,9 +57,8 @@ proc constraint_lines {path} {
     if {$line eq "" || [string match "#*" $line] || [string match "current_design *" $line]} {
       continue
     }
-    if {[regexp {^(set_input_delay|set_output_delay) \S+ (.*)$} $line -> command rest]} {
-      regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $rest "" rest
-      set line "$command $rest"
+    if {[regexp {^set_(input|output)_delay } $line]} {
+      regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $line "" line
     }
     lappend lines $line
   }
@@ -76,8 +75,14 @@ result [expr {[llength $missing] == 0 && [llength $extra] == 0 && [llength $foun
   "[llength $found] constraints as read, [llength $missing] of the mode's SDC missing, [llength $extra] extra $examples"
 
 # Time the block and compare with the mode's own SDC in the routed database
+# The reference registers stand in for the mode's within a few ps, which the slacks may take too.
 set figures [worst_figures]
 set reference [read_figures $::env(HANDOFF_FIGURES)]
+if {![dict exists $reference reference_offset]} {
+  error "$::env(HANDOFF_FIGURES) gives no reference offset"
+}
+set slack_tolerance [expr {$tolerance + [dict get $reference reference_offset]}]
+puts [format "check_sdc: slacks must agree within %.4f ns" $slack_tolerance]
 foreach key {setup hold input_setup input_hold output_setup output_hold} {
   set value [dict get $figures $key]
   set expected [dict get $reference $key]
@@ -86,7 +91,7 @@ foreach key {setup hold input_setup input_hold output_setup output_hold} {
     continue
   }
   set difference [expr {$value - $expected}]
-  result [expr {abs($difference) <= $tolerance}] slack.$key \
+  result [expr {abs($difference) <= $slack_tolerance}] slack.$key \
     [format "%.4f ns here, %.4f ns with the mode's SDC (%+.4f)" $value $expected $difference]
 }
 
