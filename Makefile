@@ -159,7 +159,7 @@ INPUTS_shift_hold = flow/shift_hold.tcl $(ROUTE_FLOW_FILES) $(SHIFT_SDC)
 INPUTS_global_route = flow/global_route.tcl $(ROUTE_FLOW_FILES)
 INPUTS_route = flow/route.tcl $(ROUTE_FLOW_FILES)
 INPUTS_eco = flow/eco.tcl $(ROUTE_FLOW_FILES)
-INPUTS_finish = flow/finish.tcl $(ROUTE_FLOW_FILES) scripts/clock_report.tcl
+INPUTS_finish = flow/finish.tcl flow/final_report.tcl $(ROUTE_FLOW_FILES) scripts/clock_report.tcl
 INPUTS_gds = scripts/stream_gds.py
 RECIPE_gds = $(PLATFORM_DIR) $(ADDITIONAL_LEFS) $(ADDITIONAL_GDS)
 INPUTS_layout = scripts/layout_png.py
@@ -200,6 +200,7 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(call stamp,eco)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/route.odb $(call stamp,finish)
 	$(call run_stage,finish)
+	$(call run_stage,final_report)
 	CLOCK_DATABASE=$@ CLOCK_REPORT=$(REPORTS)/final_clocks.txt \
 	  $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/final_clocks.log 2>&1
 

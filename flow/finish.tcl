@@ -16,14 +16,6 @@ write_def $::env(BUILD_DIR)/final.def
 write_verilog $::env(BUILD_DIR)/final.v
 puts "finish: wrote final.def and final.v"
 
-# Report with extracted parasitics
+# Extract the routed wires for the final report
 extract_routed final
 report_design_area
-report_worst_slack -max
-report_worst_slack -min
-write_memory_hold_report final
-set memory_inputs [get_pins -of_objects [get_cells u_bank_*/u_sram] -filter "direction == input"]
-write_summary final [list \
-  fill_cells [llength [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_fill_*"]] \
-  sram_hold_slow_ns [worst_slack_to $memory_inputs slow min] \
-  sram_hold_fast_ns [worst_slack_to $memory_inputs fast min]]

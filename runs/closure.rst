@@ -315,3 +315,47 @@ commit (S03, S04 and S05 share their netlist byte for byte). Writing the
 budgets against the mode's own reference pin (``-reference_pin``) would make
 them independent of the routed arrival; that change has not been made or
 tried. Release 1.0 is not tagged.
+
+S06: a routed build for the hand-off views
+------------------------------------------
+
+``make flow-route`` in a clean clone of commit e9f0110, empty build folder,
+8 threads, 31 minutes. Its stage inputs are those of S04 and S05, yet its
+netlist is not: 51,302 cells against 51,297, setup +0.325 ns at slow and hold
++0.012 ns at fast in the flow's final report. So the flow does not repeat
+exactly before detailed routing either.
+
+The hand-off SDC writer was changed on this build (commit 88749e2). It keeps
+the mode's budgets and names one register of each clock as the reference
+pin, from ``flow/handoff_references.txt``, and it stops if that register
+lies more than 20 ps from the mode's own reference at any corner.
+``make handoff-references`` ranked every register by its worst offset over
+both modes and the three corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Register
+     - Worst offset
+   * - clk_core
+     - ``u_crossbar_east/g_bank[2].read_data_q[31]``
+     - 0.6 ps
+   * - clk_cfg
+     - ``u_regs/request_tiles[11]``
+     - 12.6 ps
+
+No clk_cfg register came within 5 ps at every corner. Sign-off's helper
+takes ``request_tiles[11]`` at the slow and fast corners and
+``request_centre[7]`` at the typical one, where the 113 clk_cfg registers
+fall in another order. On run T01's database the best clk_core register had
+been 1.4 ps off, and that same register was 36 ps off on S06, so a name
+serves only builds whose clock tree is close to the one it was picked on.
+
+Each mode's SDC was written in three single-corner sessions with the same
+text, and read back in ``sta`` at each corner. The worst slacks agreed with
+the mode's own SDC within 0.6 ps, except the clk_cfg outputs at the
+typical corner of the shift mode (+12.6 ps, the reference offset).
+``make handoff-check-fail`` passed, including a new case where a clk_cfg
+register given as the clk_core reference stops the writer (-1.58 ns off).
+The views were committed from this build (commit 6c50df2).
