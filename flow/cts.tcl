@@ -181,8 +181,14 @@ foreach pin $candidates {
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set skewed 0
-dict for {net_name pins} $skew_groups {
-  set clock_iterms [lmap pin [lsort -unique $pins] {sta::sta_to_db_pin $pin}]
+# Take groups and registers in name order
+# Sorting the timer's pin handles orders them by address, which changes from session to session,
+# so the skewed nets of runs S06 and S07 held their pins in another order and global routing
+# went apart from there.
+foreach net_name [lsort [dict keys $skew_groups]] {
+  set pins [dict get $skew_groups $net_name]
+  set names [lsort -unique [lmap pin $pins {get_full_name $pin}]]
+  set clock_iterms [lmap name $names {sta::sta_to_db_pin [get_pins $name]}]
   set leaf_net [[lindex $clock_iterms 0] getNet]
   set location [[[$leaf_net getFirstOutput] getInst] getLocation]
   set delay [odb::dbInst_create $block $delay_master skew_delay_$skewed]

@@ -75,7 +75,8 @@ result [expr {[llength $missing] == 0 && [llength $extra] == 0 && [llength $foun
   "[llength $found] constraints as read, [llength $missing] of the mode's SDC missing, [llength $extra] extra $examples"
 
 # Time the block and compare with the mode's own SDC in the routed database
-# The reference registers stand in for the mode's within a few ps, which the slacks may take too.
+# The reference registers stand in for the mode's within a few ps, which the slacks may take too,
+# against the mode's SDC and against the flow's report alike.
 set figures [worst_figures]
 set reference [read_figures $::env(HANDOFF_FIGURES)]
 if {![dict exists $reference reference_offset]} {
@@ -113,7 +114,7 @@ if {[info exists ::env(HANDOFF_FLOW_FIGURES)] && $::env(HANDOFF_FLOW_FIGURES) ne
       puts "note flow.$key: $detail, not compared at the fast corner"
       continue
     }
-    result [expr {abs($difference) <= $tolerance}] flow.$key $detail
+    result [expr {abs($difference) <= $slack_tolerance}] flow.$key $detail
     incr compared
   }
   if {$compared == 0 && $corner ne "fast"} {
