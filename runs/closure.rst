@@ -359,3 +359,45 @@ typical corner of the shift mode (+12.6 ps, the reference offset).
 ``make handoff-check-fail`` passed, including a new case where a clk_cfg
 register given as the clk_core reference stops the writer (-1.58 ns off).
 The views were committed from this build (commit 6c50df2).
+
+S07: release candidate, stopped in the hand-off views
+-----------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 6c50df2
+(S06's views), empty build folder, started 12:29 UTC. The flow reached GDS
+(setup +0.247 ns at slow and hold +0.011 ns at fast in its final report) and
+``make handoff`` stopped on the SDC check of the functional mode at slow, so
+sign-off did not run:
+
+.. code-block:: text
+
+   PASS slack.input_setup: 0.2903 ns here, 0.2988 ns with the mode's SDC (-0.0085)
+   FAIL flow.setup: 0.2903 ns here, 0.247 ns in the flow's final report (+0.0433)
+
+The worst setup path came from an input port in this build. The finish
+session had read the SDC before extraction, so the port budgets referred to
+the register nearest the mean of the estimated clock arrivals, not of the
+extracted ones, and the flow's figure was 52 ps below the mode's SDC timed
+alone. The final report now runs in a session of its own that reads the
+SPEF before the SDC (``flow/final_report.tcl``, commit b74d123). On S07's
+database it gives +0.299 ns, against +0.2988 ns for the mode's SDC alone.
+The check then compared the hand-off SDC with the flow's figure within
+5 ps, although the hand-off reference register lay 8.5 ps from the mode's
+in this build; it now allows the reference offset there too, as it already
+did against the mode's SDC.
+
+With those two changes ``make handoff`` completed on S07's build. The LEF
+and both SDC views equalled the committed ones byte for byte, and
+``signoff run signoff/rcor.toml --only rebuilt`` failed the three Liberty
+views (141 to 170 entries outside 1% and 0.5 ps, such as the clk_cfg
+clock-to-output at fast, 0.3357 against 0.3401 ns).
+
+Cause. S06 and S07 were identical through ``clock_tree.odb`` and went apart
+in ``cts.odb``. Written out as DEF, the two differ only in the pin order of
+22 of the useful-skew nets (``skew_clock_*``), whose members are the same.
+The stage sorted the timer's pin handles, which sort by address, and the
+addresses change from session to session. Global routing took the pins in
+that order, and from there the routes, the repairs after global routing
+(51,302 cells in S06, 51,293 in S07) and every timing figure differed. The stage now takes
+groups and registers in name order (commit b5db5da). S03, S04 and S05 had
+happened to get one order.

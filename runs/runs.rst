@@ -176,3 +176,25 @@ does not produce.
      - not recorded
      - \-
      - `Closure runs <closure.rst>`_ (failed rebuilt on 4 SDC views)
+   * - S06
+     - e9f0110, clean checkout
+     - GDS, hand-off views (no sign-off)
+     - 37,180
+     - +0.325
+     - 0.00
+     - +0.012 (fast)
+     - 0
+     - 0
+     - 730,505 routed
+     - `Closure runs <closure.rst>`_
+   * - S07
+     - 6c50df2, clean checkout
+     - GDS; stopped in the hand-off views
+     - 37,180
+     - +0.299 (final report rerun after SPEF)
+     - 0.00
+     - +0.006 (fast)
+     - 0
+     - 0
+     - 730,456 routed
+     - `Closure runs <closure.rst>`_
