@@ -220,8 +220,6 @@ clean-flow:
 
 # Checks on every landing
 SIGNOFF_OUT := build/signoff
-# A release run gives --release here
-SIGNOFF_FLAGS ?=
 .PHONY: ci model-test unit-test function early fourstate latency
 
 # Every check runs, even after one has failed, and the last line counts them
@@ -279,7 +277,7 @@ FLOW_REL = $(patsubst $(CURDIR)/%,%,$(BUILD_DIR))
 .PHONY: signoff slice-check
 signoff: flow-route handoff
 	@failed=""; \
-	signoff run signoff/rcor.toml -j $(THREADS) -D flow=$(FLOW_REL) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rcor || failed="$$failed signoff"; \
+	signoff run signoff/rcor.toml -j $(THREADS) -D flow=$(FLOW_REL) --record --out $(SIGNOFF_OUT)/rcor || failed="$$failed signoff"; \
 	$(MAKE) slice-check || failed="$$failed slice-check"; \
 	$(MAKE) measures || failed="$$failed measures"; \
 	BUILD_DIR= bash scripts/latency.sh 12 || failed="$$failed latency"; \
@@ -287,6 +285,12 @@ signoff: flow-route handoff
 	bash scripts/scan_shift.sh --netlist $(BUILD_DIR)/final.v --chains $(REPORTS)/scan_chains.txt || failed="$$failed scan-shift"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off command and every project script passed"
+
+# The release bars, over the build that make signoff left
+# The sign-off command takes --release only in a run without --record (run S10).
+.PHONY: signoff-release
+signoff-release: flow-route handoff
+	signoff run signoff/rcor.toml -j $(THREADS) -D flow=$(FLOW_REL) --release --out $(SIGNOFF_OUT)/release
 
 # Slice placement, utilization and the other floorplan targets on the routed database
 slice-check: $(BUILD_DIR)/final.odb

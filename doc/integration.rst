@@ -8,14 +8,18 @@ stream on its south edge and is controlled through a register port on its
 west edge. It runs on two asynchronous clocks, clk_core at 7.518 ns and
 clk_cfg at 20 ns.
 
-The block is signed off by run S03, which is ``make signoff`` from a clean
-checkout of commit a5f3555 with an empty build folder. It rebuilt the block
-from synthesis to GDS, the sign-off command ended with SIGNOFF PASS, and
-every project script passed. The figures in this guide are S03's, taken
-from its routed database and reports, and each names S03 or the source it
-comes from. The views that you place in your chip were made from S03's
-routed database and are described in their own guide (Cavite-RCOR hand-off
-views), which sits with them in ``handoff/``.
+The block is signed off by run S10, the release run of release 1.0, which is
+``make signoff`` from a clean checkout of commit 6a9d2af with an empty build
+folder (Cavite-RCOR release 1.0). The sign-off command ended with SIGNOFF
+PASS, also with ``--release``, and every project script passed. Most
+figures in this guide were first measured on run S03, an earlier clean
+build of the same RTL, outline and floorplan, and each names its run. S10
+gave the same outline, pin positions, supply straps, scan chains and slice
+placement as S03. Where the two differ (cell count, clock arrivals, hold),
+the figure here is S10's. The views that you place in your chip are
+described in their own guide (Cavite-RCOR hand-off views), which sits with
+them in ``handoff/``. They were made from run S08, whose routed database S10
+reproduced byte for byte.
 
 Outline
 -------
@@ -41,7 +45,7 @@ database.
    * - Limit on the die area
      - 2,530,000 um2
 
-On S03 the block holds 51,297 standard cells of 730,461 um2, not counting
+On S10 the block holds 51,290 standard cells of 730,439 um2, not counting
 its 85,072 fill cells. Tie cells (3,831, 27,804 um2) and antenna diodes (43,
 234 um2) are counted. The kit has no tap cells, and the flow places no decap
 cells. This is 44.8% of the core less the SRAMs and their halos
@@ -101,9 +105,9 @@ writes the position range of every bus.
 
 The block's views are an abstract LEF, Liberty timing views of the
 functional mode at the slow, typical and fast corners and a stand-alone SDC
-for each mode and corner, which are committed, together with the GDS, the
-Verilog netlist with and without supply connections, SPEF at the three
-corners and the routed database, which are products of S03's build. The
+for each mode, which are committed, together with the GDS, the Verilog
+netlist with and without supply connections, SPEF at the three corners and
+the routed database, which are build products (S10's for release 1.0). The
 hand-off guide (Cavite-RCOR hand-off views) lists each file with its SHA-256
 and tells you how each view was made and checked.
 
@@ -131,13 +135,13 @@ the block's own signals use Metal2 to TopMetal1.
      - Run
    * - Static IR drop, VDD
      - 0.16% (1.90 mV), limit 3%
-     - S03
+     - S03, S10
    * - Static IR drop, VSS
      - 0.16% (1.95 mV), limit 3%
-     - S03
+     - S03, S10
    * - Power on the workload, typical corner (1.20 V, 25 C)
      - 68.4 mW, about 57 mA
-     - S03
+     - S03, S10
 
 The IR drop analysis held every TopMetal1 pin shape at the ideal supply, so
 the drop of your grid and along each strap between your vias comes on top of
@@ -177,13 +181,13 @@ The clock ports are timed as driven by an ``sg13g2_buf_4``.
 
 The insertion delay is the rising arrival at the clock pins, measured from
 the clock port and taken midway between the early and late paths of the
-timing derates. The figures are S03's from ``make measures``, one corner
+timing derates. The figures are S10's from ``make measures``, one corner
 loaded at a time, with the extracted wires of that corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - Sinks (S03)
+   * - Sinks (S10)
      - Count
      - Slow: min, mean, max (ns)
      - Slow skew (ns)
@@ -191,41 +195,40 @@ loaded at a time, with the extracted wires of that corner.
      - Fast skew (ns)
    * - clk_core registers
      - 4,061
-     - 2.090, 2.353, 3.156
-     - 1.066
-     - 0.889, 1.003, 1.338
-     - 0.449
+     - 2.100, 2.358, 3.155
+     - 1.055
+     - 0.911, 1.024, 1.362
+     - 0.451
    * - clk_core SRAM pins
      - 16
-     - 1.235, 1.261, 1.299
-     - 0.065
-     - 0.517, 0.531, 0.553
-     - 0.036
+     - 1.232, 1.260, 1.299
+     - 0.068
+     - 0.528, 0.544, 0.568
+     - 0.041
    * - clk_cfg registers
      - 115
-     - 0.798, 0.841, 0.906
-     - 0.108
-     - 0.338, 0.355, 0.382
-     - 0.044
+     - 0.798, 0.838, 0.895
+     - 0.097
+     - 0.342, 0.358, 0.381
+     - 0.039
 
 The clk_core skew is wide on purpose. The clock tree delays registers that
 have slack to spare on their outgoing paths (207 registers in 60 groups at
-the clock tree stage of S03), and it brings each SRAM clock ahead of its
-bank's slice registers to meet the SRAMs' input hold time. On S03 the SRAM
-clocks lead the mean of their slice registers by 0.864 to 1.312 ns at the
-slow corner and 0.369 to 0.542 ns at the fast corner, against a planned lead
+the clock tree stage of S10), and it brings each SRAM clock ahead of its
+bank's slice registers to meet the SRAMs' input hold time. On S10 the SRAM
+clocks lead the mean of their slice registers by 0.860 to 1.322 ns at the
+slow corner and 0.380 to 0.556 ns at the fast corner, against a planned lead
 of about 0.9 ns at slow. The least lead over any single slice register is
-0.852 ns at slow and 0.366 ns at fast. The port budgets below are referred
+0.848 ns at slow and 0.376 ns at fast. The port budgets below are referred
 to the mean register arrival of their clock, so if you balance the chip's
 clock tree to the block, take the mean register arrival as the block's
 insertion delay.
 
 The project's measures cover the slow and fast corners alone, because the
-flow extracts only those two. Sign-off's clock check of S03 gives a mean
-clk_core register arrival of 1.498 ns at the typical corner and 0.534 ns
-for clk_cfg. Note that the same check gives 1.022 ns for clk_core at the
-fast corner, 19 ps more than the measure above, so the two sources differ
-by about that much.
+flow extracts only those two. Sign-off's clock check of S10 gives a mean
+register arrival of 1.501 ns for clk_core and 0.532 ns for clk_cfg at the
+typical corner. At the slow and fast corners it agrees with the measures
+above within 1 ps.
 
 Resets
 ------
@@ -468,7 +471,8 @@ run it, and ``make slice-check`` runs it on the build's ``final.odb``.
 What remains open
 -----------------
 
-The block is signed off by S03. These items remain open:
+The block is signed off by S10. No sign-off item is open. These items of the
+project remain open:
 
 .. list-table::
    :header-rows: 1
@@ -476,21 +480,21 @@ The block is signed off by S03. These items remain open:
    * - Item
      - State
    * - Post-route repair stage (``make eco``)
-     - Not in the chain to ``final.odb``. S03 needed no repair after routing
+     - Not in the chain to ``final.odb``. S10 needed no repair after routing
        and did not run the stage. It converged in a trial on run T01's
        routed database (Cavite-RCOR, What is closed and what is open), and
        nothing that it writes is part of the signed-off block.
    * - Surviving mutants 3, 23 and 30 over all modules, and 97, 99, 107 and
-       110 in control logic (S03)
+       110 in control logic (S10)
      - Judged invisible at the ports by reasoning about the RTL, not by a
        proof (Top-level testbench, Survivors).
-   * - Hold at the fast corner (S03)
-     - +0.008 ns in both modes, from port ``meas_data[0]`` to
+   * - Hold at the fast corner (S10)
+     - +0.006 ns in both modes, from port ``meas_data[0]`` to
        ``u_formatter/write_data[0]``. It is positive but thin, and because
        it is a port path it rests on the 0 ns minimum of the north stream
        budget.
 
-The checks and views of S03 have these limits. The DRC and LVS treat the
+The checks and views of S10 have these limits. The DRC and LVS treat the
 SRAMs as black boxes, and the DRC did not check metal density, so your
 chip-level fill and density check must cover the block. The equivalence
 checks compare only with ``scan_mode`` and ``scan_enable`` at 0, and the

@@ -401,3 +401,146 @@ that order, and from there the routes, the repairs after global routing
 (51,302 cells in S06, 51,293 in S07) and every timing figure differed. The stage now takes
 groups and registers in name order (commit b5db5da). S03, S04 and S05 had
 happened to get one order.
+
+S08 and S09: two clean builds of one commit
+-------------------------------------------
+
+``make flow-route`` in two clean clones of commit b5db5da, side by side,
+8 threads each. Every stage database from synthesis to ``final.odb`` is
+byte for byte the same in both, as are ``final.v`` and the extracted SPEF
+apart from its date line. The GDS differs only in its time stamps. The
+global-route database differs in bytes, but its DEF and every later stage
+are identical. The flow's final report of both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S08 and S09
+   * - setup WNS, slow (ns)
+     - +0.328
+   * - setup WNS, fast (ns)
+     - +2.831
+   * - hold, fast and slow (ns)
+     - +0.006, +0.067
+   * - SRAM input hold, slow and fast (ns)
+     - +0.404, +0.135
+   * - cells without fill, area (um2)
+     - 51,290, 730,439.3
+
+S06's clk_cfg reference register lay 21.9 ps from the mode's own on this
+tree, so ``make handoff`` stopped, as it should. ``make handoff-references``
+picked ``u_regs/request_centre[7]`` (0.0 ps) and
+``u_crossbar_east/g_bank[2].read_data_q[27]`` (0.9 ps), and the views were
+committed from S08 (commit 6a9d2af). ``make handoff`` on S09's build then
+passed ``signoff run signoff/rcor.toml --only rebuilt`` against them, all
+six items.
+
+S10: release 1.0
+----------------
+
+Commit 6a9d2af, tagged ``v1.0``: the flow of b5db5da with S08's views. In a
+clean clone with an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt the block from synthesis to GDS in 22
+minutes on 8 threads and wrote the hand-off views. Its sign-off step stopped
+at once with ``SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own``, because ``--release`` and
+``--record`` do not go together; the project's scripts of that invocation
+passed. The routed database is byte for byte S08's, and every hand-off view
+equals the committed one byte for byte.
+
+In the same clone, a plain ``make signoff`` then rebuilt nothing (every
+stage signature matched) and ran the sign-off command with ``--record``,
+in 32 minutes, of which DRC took most. At the same time
+``signoff run signoff/rcor.toml -j 8 -D flow=build/flow --release --out
+build/signoff/release`` ran over the same build. Both ended with SIGNOFF
+PASS, and every project script passed (slice check, measures, pass latency
+of 11 cycles, four-state and scan shift simulations). The ``--release`` run
+ran 590 of the DRC deck's rules, leaving out the kit's extra rules for a
+block of over 10,000 cells. The ``make signoff`` run ran all 862. The record
+``runs/signoff.csv`` is this run's. ``make signoff-release`` now runs the
+release bars apart, and ``SIGNOFF_FLAGS`` is gone.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      6 of 6 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    7 of 7 items passed, 28 s
+   PASS  placement    3 of 3 items passed, 31 s
+   PASS  crossings    6 of 6 items passed, 62 s
+   PASS  antenna      1 of 1 items passed, 76 s
+   PASS  equiv        6 of 6 items passed, 78 s
+   PASS  grid         7 of 7 items passed, 100 s
+   PASS  bench        12 of 12 items passed, 100 s
+   PASS  electrical   19 of 19 items passed, 116 s
+   PASS  parasitics   3 of 3 items passed, 117 s
+   PASS  corners      12 of 12 items passed, 121 s
+   PASS  slack        39 of 39 items passed, 121 s
+   PASS  coverage     3 of 3 items passed, 127 s
+   PASS  macros       7 of 7 items passed, 210 s
+   PASS  clocks       16 of 16 items passed, 211 s
+   PASS  constrained  19 of 19 items passed, 211 s
+   PASS  exceptions   3 of 3 items passed, 213 s
+   PASS  sdc          21 of 21 items passed, 213 s
+   PASS  routing      6 of 6 items passed, 252 s
+   PASS  power        4 of 4 items passed, 259 s
+   PASS  gatesim      16 of 16 items passed, 266 s
+   PASS  ir           2 of 2 items passed, 328 s
+   PASS  lvs          10 of 10 items passed, 444 s
+   PASS  rtl          7 of 7 items passed, 489 s
+   PASS  mutants      2 of 2 items passed, 492 s
+   PASS  drc          3 of 3 items passed, 1902 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rcor: 30 passed; not applicable: frozen, levels, faults, record
+
+The ``--release`` run over the same build:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 0 s
+   PASS  clocks       16 of 16 items passed, 230 s
+   PASS  drc          3 of 3 items passed, 427 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rcor: 31 passed; not applicable: frozen, levels, faults
+
+Figures of S10 against S03, sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S03
+     - S10
+   * - setup WNS, slow (ns)
+     - +0.306
+     - +0.328
+   * - hold, fast (ns)
+     - +0.008
+     - +0.006
+   * - hold, typical and slow (ns)
+     - +0.034, +0.062
+     - +0.029, +0.067
+   * - clock slew, typical (ps)
+     - 128
+     - 128
+   * - cell area (um2), cells
+     - 730,461, 51,297
+     - 730,439, 51,290
+   * - power, typical (mW)
+     - 68.4
+     - 68.4
+   * - IR drop, VDD and VSS
+     - 0.16%, 0.16%
+     - 0.16%, 0.16%
+   * - LVS instances
+     - 136,377
+     - 136,370

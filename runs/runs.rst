@@ -198,3 +198,25 @@ does not produce.
      - 0
      - 730,456 routed
      - `Closure runs <closure.rst>`_
+   * - S08, S09
+     - b5db5da, clean checkouts
+     - GDS, hand-off views; identical databases
+     - 37,180
+     - +0.328
+     - 0.00
+     - +0.006 (fast)
+     - 0
+     - 0
+     - 730,439 routed
+     - `Closure runs <closure.rst>`_
+   * - S10
+     - 6a9d2af (``v1.0``), clean checkout
+     - GDS, whole sign-off and ``--release``
+     - 37,180
+     - +0.328
+     - 0.00
+     - +0.006 (fast)
+     - 0
+     - 0
+     - 730,439 routed
+     - `Closure runs <closure.rst>`_ (release 1.0)
