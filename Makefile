@@ -223,7 +223,7 @@ SIGNOFF_OUT := build/signoff
 .PHONY: ci model-test unit-test function early fourstate latency
 
 # Every check runs, even after one has failed, and the last line counts them
-CI_CHECKS := model-test unit-test latency function flow-place check-floorplan-fail early fourstate
+CI_CHECKS := model-test unit-test latency function eco-bench flow-place check-floorplan-fail early fourstate
 ci:
 	@mkdir -p build; passed=0; failed=0; failures=""; \
 	for check in $(CI_CHECKS); do \
@@ -270,27 +270,52 @@ latency:
 	  echo "latency: the probe passed a limit of 9 cycles"; exit 1; fi
 	@echo "latency: the probe fails a limit of 9 cycles, as it must"
 
-# Whole sign-off: every result from a clean checkout to GDS, then the sign-off command and the
-# project's own scripts for what it does not measure. Every step runs, and the target fails at the
-# end if any of them failed.
+# Whole sign-off: release 1.0 and the release 1.1 ECO from a clean checkout to GDS, then both
+# sign-off configurations side by side, the hand-off guides written from their reports, and the
+# project's own scripts on both databases for what the command does not measure. Every step runs, and the target fails at the end if any of them failed.
 FLOW_REL = $(patsubst $(CURDIR)/%,%,$(BUILD_DIR))
-.PHONY: signoff slice-check
-signoff: flow-route handoff
+SIGNOFF_THREADS ?= 7
+.PHONY: signoff slice-check signoff-scripts
+signoff: flow-route handoff eco-flow eco-handoff
 	@failed=""; \
-	signoff run signoff/rcor.toml -j $(THREADS) -D flow=$(FLOW_REL) --record --out $(SIGNOFF_OUT)/rcor || failed="$$failed signoff"; \
-	$(MAKE) slice-check || failed="$$failed slice-check"; \
-	$(MAKE) measures || failed="$$failed measures"; \
-	BUILD_DIR= bash scripts/latency.sh 12 || failed="$$failed latency"; \
-	NETLIST=$(ORFS_RESULTS)/1_2_yosys.v bash scripts/fourstate.sh || failed="$$failed fourstate"; \
-	bash scripts/scan_shift.sh --netlist $(BUILD_DIR)/final.v --chains $(REPORTS)/scan_chains.txt || failed="$$failed scan-shift"; \
+	signoff run signoff/rcor.toml -j $(SIGNOFF_THREADS) -D flow=$(FLOW_REL) --record --out $(SIGNOFF_OUT)/rcor \
+	  > $(SIGNOFF_OUT)-rcor.log 2>&1 & frozen=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) -D flow=$(FLOW_REL) -D eco=$(ECO_REL) --record \
+	  --out $(SIGNOFF_OUT)/rcor_eco1 > $(SIGNOFF_OUT)-rcor_eco1.log 2>&1 & eco=$$!; \
+	wait $$frozen || failed="$$failed signoff:rcor"; \
+	wait $$eco || failed="$$failed signoff:rcor_eco1"; \
+	tail -n 40 $(SIGNOFF_OUT)-rcor.log $(SIGNOFF_OUT)-rcor_eco1.log; \
+	$(MAKE) --no-print-directory handoff-commit || failed="$$failed handoff-commit"; \
+	$(MAKE) --no-print-directory eco-handoff-commit || failed="$$failed eco-handoff-commit"; \
+	for script in $(FROZEN_SCRIPTS) $(ECO_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off command and every project script passed"
+	echo "signoff: both sign-off configurations and every project script passed"
+
+# The project's own scripts on release 1.0's database
+FROZEN_SCRIPTS := slice-check measures frozen-latency frozen-fourstate frozen-scan-shift
+.PHONY: frozen-latency frozen-fourstate frozen-scan-shift
+frozen-latency:
+	BUILD_DIR= bash scripts/latency.sh 12
+
+frozen-fourstate: $(BUILD_DIR)/synth.odb
+	NETLIST=$(ORFS_RESULTS)/1_2_yosys.v bash scripts/fourstate.sh
+
+frozen-scan-shift: $(BUILD_DIR)/final.odb
+	bash scripts/scan_shift.sh --netlist $(BUILD_DIR)/final.v --chains $(REPORTS)/scan_chains.txt
 
 # The release bars, over the build that make signoff left
 # The sign-off command takes --release only in a run without --record (run S10).
 .PHONY: signoff-release
-signoff-release: flow-route handoff
-	signoff run signoff/rcor.toml -j $(THREADS) -D flow=$(FLOW_REL) --release --out $(SIGNOFF_OUT)/release
+signoff-release: flow-route handoff eco-flow eco-handoff
+	signoff run signoff/rcor.toml -j $(SIGNOFF_THREADS) -D flow=$(FLOW_REL) --release --out $(SIGNOFF_OUT)/release \
+	  > $(SIGNOFF_OUT)-release.log 2>&1 & frozen=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) -D flow=$(FLOW_REL) -D eco=$(ECO_REL) --release \
+	  --out $(SIGNOFF_OUT)/release_eco1 > $(SIGNOFF_OUT)-release_eco1.log 2>&1 & eco=$$!; \
+	failed=""; wait $$frozen || failed="$$failed rcor"; wait $$eco || failed="$$failed rcor_eco1"; \
+	tail -n 40 $(SIGNOFF_OUT)-release.log $(SIGNOFF_OUT)-release_eco1.log; \
+	if [ -n "$$failed" ]; then echo "signoff-release: failed:$$failed"; exit 1; fi
 
 # Slice placement, utilization and the other floorplan targets on the routed database
 slice-check: $(BUILD_DIR)/final.odb
@@ -299,3 +324,4 @@ slice-check: $(BUILD_DIR)/final.odb
 
 include flow/measures.mk
 include flow/handoff.mk
+include flow/eco1.mk

@@ -309,7 +309,8 @@ applied it. The bits may be combined, and are applied in one clk_core cycle.
    * - 3
      - CLEAR
      - clears SAT_COUNT, FRAME_COUNT, the pair count in STATUS and the
-       sticky flags
+       sticky flags, which in release 1.1 then count the events of the
+       command's own core cycle (see Where requests meet)
 
 The core starts a pair only while armed, when it is idle or has finished
 reading the previous pair's surface. Starting a pair with a nonzero pair count
@@ -320,6 +321,13 @@ or in process, and abandons a load that has taken no beat on either stream,
 counting a beat taken on the edge on which the command is applied. A
 LOAD_CENTRE is held until the next pair starts loading, and that pair's
 search window is centred on CENTRE in place of the previous peak.
+
+A command is applied in the core cycle that ends on the clk_core edge on
+which it acts. For the counters, a framing event falls in the cycle that ends
+on the edge that takes its beat, a result load in the cycle that ends on the
+edge on which ``res_valid`` rises, and a saturation in the cycle that ends on
+the edge on which the clamped part is written back to its bank (Cavite-RCOR
+design plan, Cycle budget).
 
 STATUS
 ^^^^^^
@@ -379,8 +387,15 @@ Where requests meet
   is disarmed.
 * A new result and a RESULT_LO read in one core cycle: the read returns the
   word before the new one, with its own high half held.
-* A CLEAR and a saturation or framing event in one core cycle: the counter
-  reads 0 afterwards (the event is lost).
+* A CLEAR and counted events in one core cycle, in release 1.1: the counters
+  restart from that cycle's events. SAT_COUNT holds the cycle's saturations,
+  FRAME_COUNT its framing events and PAIRS in STATUS its result load (0 or
+  1), and SATURATED and FRAMING are set if the cycle had such an event and
+  clear if not. Events of the cycles before are cleared, and those after are
+  counted as usual.
+* The same in release 1.0, the netlist released as 1.0: the CLEAR takes
+  precedence, so the counters, PAIRS and both flags read 0 afterwards and the
+  events of that cycle are lost.
 * A result being loaded and the last pair of a TILES run: the core disarms on
   the edge that starts that last pair, so ARMED is already clear while it
   runs.

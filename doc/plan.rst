@@ -316,6 +316,16 @@ and the result word overlap the next load. If the result register is still
 full when a result is ready, the result waits in the peak tracker, and the
 next pair's peak search waits for it. No result is lost or overwritten.
 
+The schedule is fixed from the clk_core edge that takes the last beat of a
+pair (the later of the two streams' beat 1,023). The first forward pass loads
+its first read address 3 edges later, and the product pass loads the read
+address of step ``s`` (products ``2s`` and ``2s+1``, both lanes) on edge
+5,134 + ``s`` after the last beat, 3 edges and the 5,131 cycles of the
+forward passes later, which is edge 0 of the lane pipeline. A
+clamped part is counted on the edge on which the bank takes the part's write
+(edge 11), so SAT_COUNT takes the saturations of product step ``s`` on edge
+5,145 + ``s`` after the last beat.
+
 Clocks and resets
 -----------------
 

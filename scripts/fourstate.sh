@@ -63,10 +63,11 @@ bench=$root/tests/fourstate/fourstate_tb.v
 mkdir -p "$out"
 start=$SECONDS
 
-# List the RTL in design order
+# List the RTL in design order, from DESIGN_JSON when given (release 1.1's patched copy)
+design=${DESIGN_JSON:-$root/design.json}
 rtl_files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-  "$root/design.json") || fail "cannot read the file list from design.json"
-[ -n "$rtl_files" ] || fail "design.json lists no RTL"
+  "$design") || fail "cannot read the file list from $design"
+[ -n "$rtl_files" ] || fail "$design lists no RTL"
 
 # Synthesize the development netlist when the RTL is newer
 if [ "$dev" -eq 1 ]; then
@@ -118,7 +119,7 @@ for file in $rtl_files; do
 done
 
 # Resolve the source attributes, where present, and reject a netlist made from other RTL
-rtl_dir=$(realpath "$root/rtl")
+rtl_dir=$(realpath "$root/$(dirname "$(echo "$rtl_files" | head -n 1)")")
 sources=$(grep -o 'src = "[^":]*\.sv' "$netlist" | sed 's/^src = "//' | sort -u)
 if [ -n "$sources" ]; then
   resolved=0
@@ -131,12 +132,12 @@ if [ -n "$sources" ]; then
       if [ -f "$candidate" ]; then
         resolved=$((resolved + 1))
         source_dir=$(dirname "$(realpath "$candidate")")
-        [ "$source_dir" = "$rtl_dir" ] || fail "netlist was synthesized from $source_dir, not from rtl/"
+        [ "$source_dir" = "$rtl_dir" ] || fail "netlist was synthesized from $source_dir, not from $rtl_dir"
         break
       fi
     done
   done
-  echo "fourstate: $resolved of $(echo "$sources" | wc -l) source files named in the netlist resolved, all in rtl/"
+  echo "fourstate: $resolved of $(echo "$sources" | wc -l) source files named in the netlist resolved, all in $rtl_dir"
 else
   echo "fourstate: netlist has no source attributes, checked by date only"
 fi

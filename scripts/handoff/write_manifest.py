@@ -55,6 +55,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--template", type=pathlib.Path, required=True)
     parser.add_argument("--signoff-report", type=pathlib.Path)
+    parser.add_argument("--release", required=True, help="release that the views belong to")
     parser.add_argument("--scan-chains", required=True)
     parser.add_argument("--output", type=pathlib.Path, required=True)
     args = parser.parse_args()
@@ -103,14 +104,26 @@ def main():
     flow = key_values(args.build / "reports" / "final.txt")
     block = key_values(logs / "block.txt")
     signoff = "none (no sign-off report judged this database)"
+    record = "none"
     if args.signoff_report and args.signoff_report.is_file():
         report = json.loads(args.signoff_report.read_text())
         if database_sum in report.get("inputs", {}).values():
             gds_judged = sums[f"{design}.gds"] in report["inputs"].values()
+            kind = "release run" if report.get("release") else "run"
             signoff = (
-                f"{report.get('verdict')} by signoff {report.get('version')} in {args.signoff_report}"
+                f"SIGNOFF {report.get('verdict')} of configuration {report.get('name')} by signoff "
+                f"{report.get('version')} ({kind}), in {args.signoff_report}"
                 + ("" if gds_judged else ", but on another GDS")
             )
+            check = report.get("checks", {}).get("record", {})
+            items = check.get("items", [])
+            passed = sum(1 for item in items if item.get("status") == "pass")
+            if check.get("status") == "pass":
+                record = f"{passed} of {len(items)} figures within the bars of runs/signoff.csv"
+            elif check.get("status") == "n/a":
+                record = "written to runs/signoff.csv by this run (--record)"
+            else:
+                record = f"{check.get('status', 'not run')} against runs/signoff.csv"
         else:
             signoff = f"none ({args.signoff_report} judged another database)"
 
@@ -143,6 +156,7 @@ def main():
     args.output.mkdir(parents=True, exist_ok=True)
     records = [
         ("design", design),
+        ("release", args.release),
         ("commit", commit),
         ("commit_subject", subject),
         ("checkout", tree),
@@ -151,6 +165,7 @@ def main():
         ("database_sha256", database_sum),
         ("database_written", written.strftime("%Y-%m-%d %H:%M UTC")),
         ("signoff", signoff),
+        ("signoff_record", record),
         ("die_um", f"{block['die_width_um']} x {block['die_height_um']}"),
         ("core_um", f"{block['core_width_um']} x {block['core_height_um']}"),
         ("signal_pins", block["signal_pins"]),
