@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/eco1/common.tcl
 set ::clock_tree_built 1
 set patched $::env(ECO_PATCHED_DIR)
 set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
 
 # Read the extracted wires ahead of the SDC, as the final report does
 # The port budgets refer to the register nearest the mean clock arrival, so the SDC must see the
