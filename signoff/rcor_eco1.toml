@@ -43,7 +43,7 @@ reason = "cells of the replaced cones, swept because they drive nothing, and the
 
 # Targets of the ECO, set from the cone estimate of scripts/eco/cone_patch.py before the first
 # physical run (125 cells copied, 94 cells of the old cones left without loads, 1 register removed)
-# Added cells: the copied cones and at most 15 hold buffers or diodes.
+# Added cells: the copied cones and at most 15 fanout or hold buffers and diodes.
 [[goal]]
 figure = "cells_added"
 max = 140

@@ -32,6 +32,11 @@ set hold_slow_before [slack_ns slow min]
 set setup_before [slack_ns slow max]
 puts "eco repair: before, fast hold $hold_fast_before ns, slow hold $hold_slow_before ns, slow setup $setup_before ns"
 
+# Judge against the library's limits, with its default fanout limit of 8
+# The timer does not apply that default by itself, so it is set here. The copied cones come from
+# a netlist that repair has not seen, and two of their gates drive 14 and 21 loads (run S11).
+set_max_fanout 8 [current_design]
+
 # Take out the fill and record the cells and nets
 remove_fillers
 set placed [dict create]
@@ -46,6 +51,7 @@ set pins_before [net_pins]
 # their wires are the same. The margin lifts every endpoint below it, those port paths included.
 reserve_routing
 global_route -start_incremental
+repair_design -match_cell_footprint
 repair_timing -hold -match_cell_footprint -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization 75
 set added {}
 foreach inst [$block getInsts] {
@@ -53,7 +59,7 @@ foreach inst [$block getInsts] {
     lappend added $inst
   }
 }
-puts "eco repair: [llength $added] cells added by hold repair"
+puts "eco repair: [llength $added] cells added by fanout and hold repair"
 
 # Legalize the new cells around the others, which stay put
 set locked {}
