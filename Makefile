@@ -325,3 +325,14 @@ slice-check: $(BUILD_DIR)/final.odb
 include flow/measures.mk
 include flow/handoff.mk
 include flow/eco1.mk
+
+# Formal proofs that the surviving mutants are invisible at the ports (outside CI, about 7 minutes)
+.PHONY: mutant-proofs mutant-proofs-fail
+mutant-proofs:
+	BUILD_DIR= bash tests/formal/run.sh
+
+# The runner must fail on a mutant that the ports can see
+mutant-proofs-fail:
+	if BUILD_DIR= bash tests/formal/run.sh --fault > build/formal-fault.log 2>&1; then \
+	  echo "mutant-proofs-fail: the proofs passed a visible mutant"; exit 1; fi
+	@echo "mutant-proofs-fail: the visible mutant gives a counterexample, as it must"

@@ -1,0 +1,133 @@
+#!/usr/bin/env bash
+# Equivalence proofs of the surviving mutants
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+here=$root/tests/formal
+rtl=${RTL_DIR:-$root/rtl}
+out=${BUILD_DIR:-$root/build/formal}
+jobs=${JOBS:-2}
+limit=${PROOF_SECONDS:-600}
+
+fault=0
+if [ "${1:-}" = "--fault" ]; then
+  fault=1
+elif [ $# -ne 0 ]; then
+  echo "usage: $0 [--fault]"
+  exit 2
+fi
+
+# Check the tools
+for tool in sby eqy yosys yosys-smtbmc yosys-abc z3 python3 timeout; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "FAIL formal: $tool not found"
+    exit 1
+  fi
+done
+
+# Lay out the original RTL, the mutant copies and the proof setups
+src=$out/src
+rm -rf "$src"
+mkdir -p "$src"
+if ! python3 "$here/mutate.py" --rtl "$rtl" --out "$src"; then
+  echo "FAIL formal: the mutants could not be made"
+  exit 1
+fi
+cp "$here"/*.sby "$here"/*.eqy "$here"/*.sv "$here"/*.v "$here"/*.ys "$here/reset_checks.py" "$src/"
+cp "$root/tests/unit/models/sg13g2_slgcp_1.sv" "$src/"
+
+# Proofs, each a name and a command run in $src
+declare -a names commands
+add() {
+  names+=("$1")
+  commands+=("$2")
+}
+
+if [ "$fault" -eq 1 ]; then
+  add peak_fault "sby -f -d $out/peak_fault peak.sby fault"
+else
+  # Longest first, so that the short ones fill in beside them
+  add cdc_m99 "sby -f -d $out/cdc_m99 cdc.sby m99"
+  add peak_m107 "sby -f -d $out/peak_m107 peak.sby m107"
+  add crossbar_write "eqy -j 1 -f -d $out/crossbar_write crossbar.eqy"
+  add peak_m110 "sby -f -d $out/peak_m110 peak.sby m110"
+  add window_address "eqy -j 1 -f -d $out/window_address window.eqy"
+  add peak_m23 "sby -f -d $out/peak_m23 peak.sby m23"
+  add seq_m30 "sby -f -d $out/seq_m30 seq.sby m30"
+  add seq_m3 "sby -f -d $out/seq_m3 seq.sby m3"
+  add lane_pair "sby -f -d $out/lane_pair lane.sby pair"
+  add lane_zero "sby -f -d $out/lane_zero lane.sby zero"
+  add lane_unit "sby -f -d $out/lane_unit lane.sby unit"
+  add lane_valid "sby -f -d $out/lane_valid link.sby valid"
+  add crossbar_route "sby -f -d $out/crossbar_route route.sby route"
+  add formatter_load "sby -f -d $out/formatter_load blocks.sby load"
+  add peak_reads "sby -f -d $out/peak_reads blocks.sby reads"
+  add cdc_response "sby -f -d $out/cdc_response cdc.sby response"
+  add cdc_quiet "sby -f -d $out/cdc_quiet cdc.sby quiet"
+  add reset_m97 "yosys -q -l $out/reset_flatten.log -s reset_flatten.ys \
+    && python3 reset_checks.py rcor_m97_flat.json rcor_m97_checked.json --top rcor_mutant \
+       --reset core_rst_n --zero u_cdc.request_toggle_q --zero-enable toggle_quiet \
+    && sby -f -d $out/reset_m97 reset.sby m97"
+fi
+
+# Run a proof and leave its verdict in a file
+run_proof() {
+  local name=$1 command=$2 log=$out/$1.log start status verdict
+  rm -rf "${out:?}/$name" "$out/$name.verdict"
+  start=$(date +%s)
+  (cd "$src" && timeout "$limit" bash -c "$command") > "$log" 2>&1
+  status=$?
+  if [ "$status" -eq 124 ]; then
+    verdict="UNDECIDED (stopped after $limit s)"
+  elif grep -q "DONE (PASS, rc=0)" "$log" && [ "$status" -eq 0 ]; then
+    verdict=PASS
+  elif grep -q "DONE (FAIL" "$log"; then
+    verdict="FAIL ($(grep -m 1 -E 'failed assertion|Failed to prove' "$log" | sed 's/^.*\] //'))"
+  elif grep -q "DONE (UNKNOWN" "$log"; then
+    verdict="UNDECIDED ($(grep -m 1 -E 'returned' "$log" | sed 's/^.*\] //'))"
+  else
+    verdict="ERROR (exit $status, see $log)"
+  fi
+  echo "$verdict|$(( $(date +%s) - start ))" > "$out/$name.verdict"
+}
+
+# Run up to $jobs proofs at once. A k-induction proof runs its base case and its induction step
+# as two solver processes, so two proofs at once keep to four threads.
+echo "formal: ${#names[@]} proofs in $out, $jobs at a time, $limit s each at most"
+started=$(date +%s)
+for index in "${!names[@]}"; do
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  echo "formal: start ${names[$index]}"
+  run_proof "${names[$index]}" "${commands[$index]}" &
+done
+wait
+
+# Report every verdict
+failed=0
+for name in "${names[@]}"; do
+  if [ -f "$out/$name.verdict" ]; then
+    IFS='|' read -r verdict seconds < "$out/$name.verdict"
+  else
+    verdict="ERROR (no verdict)"
+    seconds=0
+  fi
+  printf 'formal: %-16s %s, %s s\n' "$name" "$verdict" "$seconds"
+  case "$verdict" in
+    PASS) ;;
+    FAIL*)
+      failed=$((failed + 1))
+      trace=$(find "$out/$name" -name 'trace*.vcd' 2>/dev/null | head -n 1)
+      [ -n "$trace" ] && echo "formal:   counterexample in $trace"
+      ;;
+    *) failed=$((failed + 1)) ;;
+  esac
+done
+
+echo "formal: $(( $(date +%s) - started )) s in all"
+if [ "$failed" -ne 0 ]; then
+  echo "FAIL formal: $failed of ${#names[@]} proofs did not pass"
+  exit 1
+fi
+echo "PASS formal: ${#names[@]} proofs"
