@@ -8,9 +8,20 @@ stream on its south edge and is controlled through a register port on its
 west edge. It runs on two asynchronous clocks, clk_core at 7.518 ns and
 clk_cfg at 20 ns.
 
-The block is signed off by run S10, the release run of release 1.0, which is
+Two releases are signed off (Cavite-RCOR release notes). Release 1.1
+(commit df00da7, run S11) differs from release 1.0 only in what a CLEAR does
+to the counters in its own core cycle (Cavite-RCOR interface, Where requests
+meet). It is an ECO on release 1.0's routed database: the outline, pins,
+supplies, clock tree and every remaining cell stand where 1.0 has them, 136
+cells are added and 95 removed, most of them around the result unit and five
+hold delay cells on the paths nearest release 1.0's worst hold.
+Its views are in ``handoff/1.1``, with a LEF and SDC views equal to 1.0's;
+use them for a chip with release 1.1, and everything in this guide applies to
+both releases. The figures below are release 1.0's.
+
+Release 1.0 is signed off by run S10, its release run, which is
 ``make signoff`` from a clean checkout of commit 6a9d2af with an empty build
-folder (Cavite-RCOR release 1.0). The sign-off command ended with SIGNOFF
+folder. The sign-off command ended with SIGNOFF
 PASS, also with ``--release``, and every project script passed. Most
 figures in this guide were first measured on run S03, an earlier clean
 build of the same RTL, outline and floorplan, and each names its run. S10

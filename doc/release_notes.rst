@@ -1,5 +1,5 @@
-Cavite-RCOR release 1.0
-=======================
+Cavite-RCOR release notes
+=========================
 
 Cavite-RCOR (``rcor``) is the two-dimensional Rayleigh correlator of an OFDR
 strain interrogator, built as one flat hard block in IHP SG13G2 for 133 MHz.
@@ -12,8 +12,175 @@ each axis. The block holds 37,180 logic cells at synthesis and eight 256x32
 two-port SRAMs in a die of 3,175.20 x 793.80 um. How you place and connect
 it is described in the integration notes (Cavite-RCOR integration).
 
-Release 1.0 is tagged ``v1.0`` on commit 6a9d2af, and run S10 is its
-release run (Closure runs, S10). In a clean clone of that commit with an
+Each release is named by the commit that its release run was built from. The
+repository keeps no tags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Release run
+     - Sign-off configuration
+     - Change
+   * - 1.1
+     - df00da7
+     - S11
+     - ``signoff/rcor_eco1.toml``
+     - a CLEAR restarts the counters from the events of its own cycle, made
+       as an ECO on release 1.0's routed database
+   * - 1.0
+     - 6a9d2af
+     - S10
+     - ``signoff/rcor.toml``
+     - first release
+
+Release 1.1
+-----------
+
+Release 1.1 is commit df00da7, and run S11 is its release run. It changes
+one rule: in the core cycle in which a CLEAR is applied, SAT_COUNT restarts
+from that cycle's saturations, FRAME_COUNT from that cycle's framing events
+and STATUS.PAIRS from that cycle's result load, and SATURATED and FRAMING
+are set when the cycle has such an event (Cavite-RCOR interface, Where
+requests meet). Release 1.0 lost those events. Nothing else at the ports or
+registers changes, and the interface document and the model state both
+rules.
+
+The change is an ECO on release 1.0's routed database (``eco/README.rst``).
+The RTL patch is resynthesized with the frozen settings, the fan-in cones of
+the 23 changed register and clock-gate inputs are copied into 1.0's final
+database, the cells left driving nothing are swept, the new cells are
+legalized around the frozen ones, which stay locked, and the changed nets are
+routed incrementally. A repair on the extracted result fixes the copied
+cones' fanout and lifts the few paths near 1.0's worst hold. The bench gains
+the run ``+test=clear``, which applies a CLEAR in the cycle of a framing
+event and a result load, and in the cycle of a product step's saturation,
+and one edge either side of each (Top-level testbench, Release 1.1 bench).
+
+Run S11 is ``make signoff`` in a clean clone with an empty build folder. It
+rebuilt release 1.0 from synthesis to GDS, byte for byte S10's routed
+database, and then the ECO. The build began at commit b47b813 and stopped
+twice in the ECO's repair stage: first because that stage did not create its
+report folder (ODB-0269), then because the ECO's sign-off found two copied
+gates driving 21 and 14 loads, over the library's fanout limit of 8, which
+the repair stage now fixes. Each fix was committed and pulled into the same
+clone, and ``make signoff`` went on from the stages whose inputs had changed.
+The last commit, df00da7, also holds release 1.1's Liberty views as that
+build made them. No stage before the ECO's repair has other inputs at
+df00da7 than at b47b813, so the build equals a clean build of df00da7 at 8
+threads, but it was not one uninterrupted run. The final ``make signoff``
+ended with ``SIGNOFF PASS rcor: 30 passed`` (not applicable: frozen, levels,
+faults, record) and ``SIGNOFF PASS rcor_eco1: 32 passed`` (not applicable:
+levels, record), and the slice check, measures, pass latency, four-state and
+scan shift simulations passed on both databases. ``make signoff-release`` over the same build then gave ``SIGNOFF PASS rcor:
+31 passed`` (not applicable: frozen, levels, faults) and ``SIGNOFF PASS
+rcor_eco1: 33 passed`` (not applicable: levels). Each record check passed 16
+of 16 figures against ``runs/signoff.csv``, and each rebuilt check found the
+committed views equal to the ones S11 built. The ``--release`` runs ran 590
+of the 862 DRC rules, as for S10, and the ``make signoff`` runs all 862.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO target (``signoff/rcor_eco1.toml``)
+     - Goal
+     - S11
+   * - Cells added
+     - at most 140: the 125 cells of the copied cones and up to 15 repair
+       cells
+     - 136: 125 copied, 6 fanout buffers and 5 hold delay cells
+   * - Cells removed
+     - at most 105: the swept cones and one register
+     - 95: 94 cells left driving nothing and ``u_sequencer/clear_q``
+   * - Frozen cells moved or resized
+     - none
+     - none
+   * - Nets routed again
+     - at most 400
+     - 361
+   * - Setup, slow corner
+     - at least +0.303 ns, S10 less 25 ps
+     - +0.327 ns
+   * - Worst hold of each corner, both modes
+     - no worse than S10: +0.0057 ns fast, +0.0293 ns typical, +0.0674 ns
+       slow
+     - +0.0251 ns fast, +0.0705 ns typical, +0.1245 ns slow
+
+Every figure of the specification's limits that the table of release 1.0
+gives is the same for release 1.1 within the accuracy shown, except these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (S10)
+     - Release 1.1 (S11)
+   * - Hold, fast, typical and slow
+     - +0.006, +0.029, +0.067 ns
+     - +0.025, +0.070, +0.125 ns
+   * - Setup, slow
+     - +0.328 ns
+     - +0.327 ns
+   * - Logic cells at synthesis, placed cells
+     - 37,180, 51,290
+     - 37,221, 51,331
+   * - Cell area
+     - 730,439 um2
+     - 730,739 um2
+   * - Registers, scan chains
+     - 4,174, chains of 1,044, 1,043, 1,044, 1,043
+     - 4,173, chains of 1,044, 1,043, 1,043, 1,043
+   * - LVS
+     - 136,370 instances, 51,894 nets
+     - 136,392 instances, 51,935 nets
+   * - Power on the workload, typical
+     - 68.43 mW
+     - 68.43 mW
+   * - Bench runs
+     - eight
+     - nine, with ``+test=clear``
+
+Hand-off views of release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The views of release 1.1 are in ``handoff/1.1``, with their own guide and
+manifest, written by ``make eco-handoff-commit`` from the ECO's database
+after its sign-off run, so the guide gives that run's verdict and record.
+The LEF and both SDC views equal release 1.0's byte for byte. The Liberty
+views differ in the result unit's arcs by a few tenths of a picosecond and in
+the input capacitance of ``res_ready`` (6.5 fF for 7.8 fF), because the
+result unit's clock enable was rebuilt. The guide of release 1.0 in
+``handoff/`` is now written from run S11's sign-off of an identical database
+as well.
+
+Known limits and open items of release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+No sign-off item of release 1.1 is open. These items of the project remain
+open:
+
+* S11 continued in one clone across two fixes of the ECO's repair stage
+  rather than running once from a clean checkout of df00da7 (above).
+* The seven surviving mutants of release 1.0 survive in 1.1's draw too, and
+  the same proofs cover them (``make mutant-proofs``).
+* The CLEAR collision with a saturation is tested only on the product pass
+  (Top-level testbench, Release 1.1 bench). Saturations never share a cycle
+  with a framing event or a result load, because the passes never overlap a
+  load or a result load, so the run applies two CLEARs to each pair.
+* The collision run holds clk_cfg at 22.554 ns, three clk_core periods, so
+  that it can place each command on a chosen clk_core edge. The other runs
+  keep the 20 ns period.
+* The hold repair works to a margin of 25 ps so that the router's moves of
+  neighbouring wires cannot take a corner's worst hold below release 1.0's
+  (Closure runs, release 1.1 ECO runs).
+
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 6a9d2af, and run S10 is its release run (Closure
+runs, S10). In a clean clone of that commit with an
 empty build folder, ``make signoff`` rebuilt the block from synthesis to GDS
 and the hand-off views in 22 minutes on 8 threads. Its sign-off step stopped
 at once, because it had been given ``--release`` beside ``--record``, which
@@ -22,10 +189,12 @@ rebuilt nothing, because no stage's inputs had changed, and its sign-off
 command ended with ``SIGNOFF PASS`` (30 passed; not applicable: frozen, levels, faults, and record, which that run writes), the project's scripts all
 passing. ``signoff run signoff/rcor.toml --release`` on the same build ended
 with ``SIGNOFF PASS rcor: 31 passed; not applicable: frozen, levels,
-faults``, so nothing is open. The figures below are S10's.
+faults``, so nothing is open. The figures below are S10's. Run S11 rebuilt
+release 1.0's routed database byte for byte from commit b47b813 and signed
+it off again (Release 1.1).
 
-Targets and results
--------------------
+Targets and results of release 1.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -106,8 +275,8 @@ The timing figures are sign-off's, and the clock, utilization and slice
 figures come from the project's measures and floorplan check on S10's routed
 database. The list of pending sign-off items was empty for S10.
 
-Hand-off views
---------------
+Hand-off views of release 1.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The views are described, with how each was made and checked, in their own
 guide (Cavite-RCOR hand-off views), which sits with them in ``handoff/``. The
@@ -172,8 +341,8 @@ and S10.
 slice check scripts, so you can check a delivered copy with
 ``sha256sum -c SHA256SUMS``.
 
-Known limits and open items
----------------------------
+Known limits and open items of release 1.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 No sign-off item is open. These items of the project remain open:
 
@@ -183,8 +352,10 @@ No sign-off item is open. These items of the project remain open:
   What is closed and what is open), and nothing that it writes is part of
   this release.
 * Mutants 3, 23 and 30 over all modules, and 97, 99, 107 and 110 in control
-  logic, survive. Each is judged invisible at the ports by reasoning about
-  the RTL, not by a proof (Top-level testbench, Survivors).
+  logic, survive the sign-off command's mutant check. When 1.0 was released
+  each was judged invisible at the ports by reasoning only. They are now
+  proved so by ``make mutant-proofs`` (Top-level testbench, Survivors),
+  block by block, with the joining of the block proofs at the ports argued.
 * Hold at the fast corner is +0.006 ns in both modes, on the path from port
   ``meas_data[0]`` to ``u_formatter/write_data[0]``, so it rests on the 0 ns
   minimum of the north stream budget.
@@ -223,19 +394,19 @@ run::
 
     make signoff
 
-It rebuilds the block from synthesis to GDS and the hand-off views, runs the
-sign-off command with ``--record`` and then the project's scripts, and ends
-with ``signoff: the sign-off command and every project script passed``. S10
-took 22 minutes to GDS and 32 minutes of sign-off on 8 threads,
-then a few minutes of scripts. Keep ``THREADS`` at its default of 8. At a
-fixed thread count the flow repeats exactly (S08, S09 and S10 gave the same
-routed database), so the committed views are rebuilt byte for byte. The
+It rebuilds release 1.0 from synthesis to GDS and its hand-off views, then
+the release 1.1 ECO and its views, runs both sign-off configurations with
+``--record`` side by side, writes both hand-off guides from their reports
+and runs the project's scripts on both databases. It ends with
+``signoff: both sign-off configurations and every project script passed``.
+Keep ``THREADS`` at its default of 8: at a fixed thread count the flow and
+the ECO repeat exactly, so the committed views are rebuilt byte for byte. The
 release bars are a separate run over the same build, because the sign-off
 command takes ``--release`` and ``--record`` only apart::
 
-    signoff run signoff/rcor.toml -j 8 -D flow=build/flow --release --out build/signoff/release
+    make signoff-release
 
-``make handoff`` alone writes the views into ``build/flow/handoff/``. It
-reads only the flow's products and remakes a view only when those products
-or its scripts change. ``make handoff-slice-check`` runs the slice check on
-the delivered database as the hand-off guide describes it.
+``make handoff`` and ``make eco-handoff`` alone write the views into
+``build/flow/handoff/`` and ``build/eco/handoff/``. They read only the
+products of the flow and the ECO and remake a view only when those products
+or its scripts change.

@@ -210,7 +210,7 @@ does not produce.
      - 730,439 routed
      - `Closure runs <closure.rst>`_
    * - S10
-     - 6a9d2af (``v1.0``), clean checkout
+     - 6a9d2af, clean checkout
      - GDS, whole sign-off and ``--release``
      - 37,180
      - +0.328
@@ -220,3 +220,25 @@ does not produce.
      - 0
      - 730,439 routed
      - `Closure runs <closure.rst>`_ (release 1.0)
+   * - E1
+     - af7d792 with the ECO uncommitted (committed as 620a726), on S10's database
+     - release 1.1 ECO to GDS, sign-off checks without DRC and LVS
+     - 37,221
+     - +0.328
+     - 0.00
+     - +0.025 (fast)
+     - 0
+     - 0
+     - 730,695 routed
+     - `Release 1.1 ECO runs <eco1.rst>`_
+   * - S11
+     - b47b813 to df00da7, one clean clone
+     - GDS of 1.0 and 1.1, both sign-offs, ``--release``
+     - 37,180 and 37,221
+     - +0.328 and +0.327
+     - 0.00
+     - +0.006 and +0.025 (fast)
+     - 0
+     - 0
+     - 730,439 and 730,739 routed
+     - `Release 1.1 ECO runs <eco1.rst>`_ (releases 1.0 and 1.1)

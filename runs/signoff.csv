@@ -13,3 +13,17 @@ rcor,setup_slack_ns,0.327572
 rcor,synth_cells,39853
 rcor,timed_endpoints,19072
 rcor,wire_length_um,2.87551e+06
+rcor_eco1,bench_tile_cycles,9426
+rcor_eco1,cell_area_um2,730739
+rcor_eco1,core_area_um2,2.45751e+06
+rcor_eco1,die_area_um2,2.52047e+06
+rcor_eco1,excepted_endpoints,1592
+rcor_eco1,exceptions,14
+rcor_eco1,hold_slack_ns,0.025071
+rcor_eco1,max_delays_ns,27.518
+rcor_eco1,period_ns,7.518
+rcor_eco1,power_mw,68.4343
+rcor_eco1,setup_slack_ns,0.32739
+rcor_eco1,synth_cells,39893
+rcor_eco1,timed_endpoints,19066
+rcor_eco1,wire_length_um,2.88705e+06

@@ -11,85 +11,99 @@ with 37,180 logic cells and eight 256x32 two-port SRAMs.
 
 ![Routed rcor: the eight SRAMs in two rows along the long edges, the engine between them](runs/layout.png)
 
-Routed layout of run S10, drawn from its GDS by `scripts/layout_png.py`.
+Routed layout of release 1.1 (run S11), drawn from its GDS by
+`scripts/layout_png.py`.
 
-**Signed off, release 1.0.** Run S10 is the release run of commit 6a9d2af,
-tagged `v1.0`. In a clean clone with an empty build folder, `make signoff`
-rebuilt everything from synthesis to GDS and the hand-off views (22 minutes
-to GDS on 8 threads); its sign-off step stopped at once, because it had been
-given `--release` beside `--record`, which the sign-off command refuses. A
-second `make signoff` in the same clone rebuilt nothing, since every stage's
-inputs were unchanged, and ran `signoff run signoff/rcor.toml --record`:
-SIGNOFF PASS (30 passed; not applicable: frozen, levels, faults, and record, which that run writes), with the slice check, the project's measures, the
-pass-latency probe, the four-state simulation and the scan shift simulation
-passing. `signoff run signoff/rcor.toml --release` on the same build also
-ended with SIGNOFF PASS (31 passed; not applicable: frozen, levels, faults),
-so nothing is open. Its `rebuilt` check found the committed hand-off views
-equal to the ones S10 built, and its `lock` check passed. `signoff/pending`
-is empty. The figures below are S10's unless a row names another source; the
-record `runs/signoff.csv` is S10's. This README is current at the commit that
-records S10.
+**Signed off, releases 1.0 and 1.1.** Each release is named by its commit;
+the repository keeps no tags.
+
+| Release | Commit | Release run | Configuration | Change |
+|---|---|---|---|---|
+| 1.1 | df00da7 | S11 | `signoff/rcor_eco1.toml` | a CLEAR restarts SAT_COUNT, FRAME_COUNT, PAIRS and the sticky flags from the events of its own core cycle; an ECO on 1.0's routed database |
+| 1.0 | 6a9d2af | S10 | `signoff/rcor.toml` | first release |
+
+Run S11 is `make signoff` in a clean clone with an empty build folder. It
+rebuilt release 1.0 from synthesis to GDS, its routed database byte for byte
+S10's, and then the release 1.1 ECO. The build began at commit b47b813 and
+stopped twice in the ECO's repair stage, first on a missing report folder
+and then because the sign-off command found two copied gates over the fanout
+limit. Each fix was committed and pulled into the same clone, and
+`make signoff` went on from the stages whose inputs had changed; the last
+commit, df00da7, also brought release 1.1's Liberty views as that build made
+them. Every stage before the ECO's repair has the same inputs at df00da7 as
+at b47b813. The final `make signoff` at df00da7 ended with
+`SIGNOFF PASS rcor: 30 passed` (not applicable: frozen, levels, faults,
+record) and `SIGNOFF PASS rcor_eco1: 32 passed` (not applicable: levels, and
+record, which both runs write), and the slice
+check, measures, pass latency, four-state and scan shift simulations passed
+on both databases. `make signoff-release` over the same build then gave `SIGNOFF PASS rcor: 31 passed` (not applicable: frozen, levels, faults) and `SIGNOFF PASS rcor_eco1: 33 passed` (not applicable: levels), each with its record check passing 16 of 16 figures against `runs/signoff.csv` and its rebuilt check finding the committed views equal to the built ones, so nothing is open. `signoff/pending` is empty. The figures
+below are S11's, and this README is current at the commit that records S11.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
+Release 1.1's ECO has its own targets, set from the count of its cones
+before the first physical run (`signoff/rcor_eco1.toml`):
+
+| ECO target | Goal | Release 1.1, S11 |
+|---|---|---|
+| Cells added | at most 140 (125 copied, up to 15 repair cells) | 136 (125 copied, 6 fanout and 5 hold buffers) |
+| Cells removed | at most 105 | 95 |
+| Frozen cells moved or resized | none | none |
+| Nets routed again | at most 400 | 361 |
+| Setup, slow corner | at least +0.303 ns (S10 less 25 ps) | +0.327 ns |
+| Hold, each corner and mode | no worse than S10 (+0.0057 fast, +0.0293 typical, +0.0674 slow) | +0.0251 fast, +0.0705 typical, +0.1245 slow |
+
+The specification's limits, for both releases:
+
+| Target | Limit | Release 1.1 (S11) | Release 1.0 (S10, and S11's rebuild) |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.23 ns uncertainty | 7.518 ns | +0.328 ns (worst: a lane's byte product, `g_lane[0].u_lane/twiddle_re_q[11]` to `half_rr_high_q[18]`) | S10 |
-| clk_cfg setup | 20 ns | met, +5.5 ns or more | S03 |
-| Hold, every corner and mode | 0 ns | +0.006 ns (fast corner, port `meas_data[0]`), +0.029 ns (typical), +0.067 ns (slow) | S10 |
-| Slew, capacitance, fanout (library limits) | 2.5 ns, 300 fF, 8 at slow | 0 pins over at any corner | S10 |
-| Clock slew at the typical corner | 150 ps | 128 ps worst | S10 |
-| Cycles from first sample to result | at most 9,800 | 9,426 | S10, bench `workload` |
-| Read address to bank write | at most 12 cycles | 11 | S10, `scripts/latency.sh` |
-| Logic cells | about 31,000 (ceiling 62,000) | 37,180 at synthesis with `LANES` = 2; 51,290 placed cells after repair, without fill | S10 |
-| Outline | 4:1 die at 52% starting utilization; die area at most 2,530,000 um2 | die 3,175.20 x 793.80 um (4.0000:1, 2,520,474 um2), core 3,156.00 x 778.68 um | S10 |
-| Utilization | (no limit) | 0.448 of the core less the SRAMs and their halos; 0.611 over the whole core | S10, `make measures` |
-| Layers | Metal1 to TopMetal1 | no shape above TopMetal1 | S10 |
-| Static IR drop | 3% per rail | 0.16% VSS, 0.16% VDD | S10 |
-| Power on the workload | (no limit) | 68.4 mW at the typical corner | S10 |
-| DRC, LVS | clean | 862 KLayout rules, no marker; LVS match (136,370 instances, 51,894 nets, 231 ports) | S10 |
-| Scan | four chains within 10% | four chains of 1,043 to 1,044 flops, two lockup latches; shift simulation passes on the final netlist | S10 |
-| Slice placement | two rows, bit order | holds: 2,106 registers in 158 slices, none more than two rows off | S10, `make slice-check` |
-| SRAM clock lead over the slice registers | about 0.9 ns (plan) | 0.86 to 1.32 ns at slow, 0.38 to 0.56 ns at fast | S10, `make measures` |
-| Clock insertion, clk_core registers | (no limit) | mean 2.36 ns slow, 1.02 ns fast; spread 1.06 ns slow, including the useful skew of 207 registers | S10, `make measures` |
-| Coverage | 90% of lines and branches | 99.77% and 99.70% | S10 |
-| Mutants | 85% (26 of 30), 70% in control | 27 of 30, 16 of 20 | S10 |
-| Hand-off views | rebuilt views equal the committed ones | LEF and both SDC views byte for byte, three Liberty views within sign-off's tolerance | S10 |
+| clk_core setup, slow corner, 5% OCV, 0.23 ns uncertainty | 7.518 ns | +0.327 ns (the same lane path) | +0.328 ns (a lane's byte product, `g_lane[0].u_lane/twiddle_re_q[11]` to `half_rr_high_q[18]`) |
+| Hold, every corner and mode | 0 ns | +0.025 ns fast, +0.070 ns typical, +0.125 ns slow | +0.006 ns fast (port `meas_data[0]`), +0.029 ns typical, +0.067 ns slow |
+| Slew, capacitance, fanout (library limits) | 2.5 ns, 300 fF, 8 at slow | 0 pins over | 0 pins over |
+| Clock slew at the typical corner | 150 ps | 128 ps | 128 ps |
+| Cycles from first sample to result | at most 9,800 | 9,426 (bench `workload`) | 9,426 |
+| Read address to bank write | at most 12 cycles | 11 (`scripts/latency.sh`) | 11 |
+| Logic cells | about 31,000 (ceiling 62,000) | 37,221 at synthesis; 51,331 placed cells without fill | 37,180 at synthesis; 51,290 placed cells without fill |
+| Outline | 4:1 die, at most 2,530,000 um2 | die 3,175.20 x 793.80 um, as 1.0 | die 3,175.20 x 793.80 um (4.0000:1, 2,520,474 um2) |
+| Static IR drop | 3% per rail | 0.16% | 0.16% |
+| Power on the workload, typical corner | (no limit) | 68.4 mW | 68.4 mW |
+| DRC, LVS | clean | 862 KLayout rules clean; LVS match (136,392 instances, 51,935 nets, 231 ports) | 862 rules clean; LVS match (136,370 instances) |
+| Scan | four chains within 10% | four chains of 1,043 to 1,044 flops; shift simulation passes on the final netlist | the same |
+| Slice placement | two rows, bit order | holds (`make eco-slice-check`) | holds (`make slice-check`) |
+| Coverage | 90% of lines and branches | 99.77% and 99.70% | 99.77% and 99.70% |
+| Mutants | 85% (26 of 30), 70% in control | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 |
+| Hand-off views | rebuilt views equal the committed ones | `handoff/1.1` rebuilt byte for byte | `handoff/` rebuilt byte for byte |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), review
-table (`doc/design_review.rst`), integration notes (`doc/integration.rst`)
-and release notes (`doc/release_notes.rst`); the bit-exact model and vector
-sets; the RTL at full size; the bench (eight runs); the flow from synthesis
-to GDS with its own stages, each restarted by the content of its inputs and
-repeating exactly at a fixed thread count (S08 and S09); the whole sign-off
-and the release bars (S10); the hand-off views in `handoff/` (LEF, Liberty at
-three corners, one stand-alone SDC for each mode), made by `make handoff`
-from S08's build and equal to S10's; the project's own scripts (floorplan and
-slice check, measures, four-state and scan shift simulations, pass latency,
-clock report) and the CI.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`, which state
+both releases' CLEAR rules), review table (`doc/design_review.rst`),
+integration notes (`doc/integration.rst`) and release notes
+(`doc/release_notes.rst`); the bit-exact model and vector sets; the RTL at
+full size; the bench (eight runs for 1.0, nine for 1.1 with `+test=clear`,
+which fails on 1.0's counters as the sign-off command's fault check shows);
+the flow from synthesis to GDS with its own stages, each restarted by the
+content of its inputs and repeating exactly at a fixed thread count; the
+release 1.1 ECO (`eco/README.rst`, `runs/eco1.rst`); both sign-offs; the
+hand-off views of both releases; the project's own scripts and the CI.
 
-Open, none of them a failing check:
+Open:
 
-- The post-route ECO stage (`flow/eco.tcl`, `make eco`) converges: on run
-  T01's routed database it cleared all 80 slews and 7 capacitances over the
-  library limits, took setup from -0.694 to -0.150 ns and hold from -0.030 to
-  +0.041 ns, and left no routing violation, in 24 minutes. It is not in the
-  chain to `final.odb`, which needed no repair after routing in S10.
-- Survivors among the mutants (3, 23 and 30 over all modules; 97, 99, 107 and
-  110 in control logic) are judged invisible at the ports by reasoning only;
-  `tb/README.rst` gives each argument.
-- The fast-corner hold slack of S10 is 6 ps, on the path from port
-  `meas_data[0]`, so it rests on the 0 ns minimum of the north stream budget.
+- Mutants 3, 23, 30, 97, 99, 107 and 110 survive the sign-off command's
+  draw for both releases. `make mutant-proofs` (`tests/formal`) proves each
+  invisible at the ports block by block, on Z3 or ABC pdr; the joining of the
+  block proofs at the ports is argued in `tests/formal/README.rst`, not
+  checked by a tool, and the proofs assume `scan_mode` and `scan_enable` at 0.
+- Release 1.0's fast-corner hold is +0.006 ns on the path from port
+  `meas_data[0]`; release 1.1 has a delay cell there (+0.025 ns).
+- S11 is not one uninterrupted clean build of one commit: it continued in the
+  same clone across the two repair-stage fixes (above).
+- Release 1.0's post-route repair stage (`flow/eco.tcl`, `make eco`) is still
+  outside the chain to `final.odb`, which needed no repair.
 - The hand-off SDC names a register of each clock as the reference of the
-  port budgets (`flow/handoff_references.txt`). A change that moves the clock
-  tree by more than 20 ps at that register stops `make handoff` until
+  port budgets (`flow/handoff_references.txt`); a change that moves the
+  clock tree by more than 20 ps there stops `make handoff` until
   `make handoff-references` picks again.
-
-The RTL changed after its freeze at commit 34448fe once, for the reason
-that run T01's report gave (one clock gate per crossbar bank, commit
-b79cfec); the outline was not recomputed, since the cell area barely moved.
 
 ## Using it
 
@@ -101,19 +115,22 @@ sign-off and which the project needs.
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of every landing, ending with a line `N passed, N failed`; `.ci/run` calls it |
-| `make signoff` | rebuilds everything from a clean checkout to GDS and the hand-off views, runs `signoff run signoff/rcor.toml --record` and the project's own scripts |
-| `make signoff-release` | `signoff run signoff/rcor.toml --release` over the build that `make signoff` left |
+| `make signoff` | rebuilds release 1.0 and the release 1.1 ECO from a clean checkout to GDS and both sets of hand-off views, runs both sign-off configurations with `--record`, writes the hand-off guides from their reports, and runs the project's own scripts on both databases |
+| `make signoff-release` | both configurations with `--release` over the build that `make signoff` left |
+| `make eco-flow`, `make eco-handoff` | the release 1.1 ECO from release 1.0's final database to GDS, and its hand-off views |
+| `make eco-bench` | `signoff run signoff/rcor_eco1.toml --only lock,design,bench` on the patched sources |
 | `make flow-place`, `make flow-route` | the flow through placement, and through GDS |
 | `make handoff`, `make handoff-commit` | the hand-off views from the routed build, and their copy into `handoff/` |
 | `make handoff-references` | picks the register of each clock that the hand-off SDC refers its port budgets to |
 | `make measures`, `make slice-check` | the project's utilization, clock and SRAM-lead measures, and the slice, scan and outline check, on the routed database |
-| `make eco` | the post-route repair on extracted wires (not in the chain to `final.odb`) |
+| `make eco` | release 1.0's post-route repair on extracted wires (not in the chain to `final.odb`, and not the release 1.1 ECO) |
 | `python3 model/test_model.py` | the model's own tests |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
 `make ci` runs the model tests, the unit benches of the lane, crossing and
 peak tracker, the pass-latency probe, `signoff run --only
-lock,design,bench,coverage,mutants`, the flow through detailed placement and
+lock,design,bench,coverage,mutants`, the release 1.1 bench
+(`signoff run signoff/rcor_eco1.toml --only lock,design,bench`), the flow through detailed placement and
 scan stitching (it fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), the floorplan,
 slice and scan check with its spoiled-database demonstration, `signoff run
@@ -133,13 +150,14 @@ builds (S08, S09, S10) gave the same routed database byte for byte.
 | Folder | Contents |
 |---|---|
 | `doc/` | plan (the specification, floorplan and clocking), interface, design review, integration notes, release notes |
+| `eco/` | release 1.1's change as patches to the frozen sources, its register list and fault, and its guide |
 | `model/` | bit-exact reference model, its tests, the vector generator |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level bench and its survivor notes |
 | `tests/` | vector sets (`cases/`), unit benches, four-state, scan and latency benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | synthesis settings and the project's Tcl stages |
+| `flow/` | synthesis settings and the project's Tcl stages; `flow/eco1/` the release 1.1 ECO stages |
 | `scripts/` | checks, reports and pictures |
-| `signoff/` | sign-off configuration, the specification's limits, pending items |
-| `handoff/` | generated hand-off views of the signed-off run, with their manifest |
+| `signoff/` | sign-off configurations of both releases, the specification's limits, pending items |
+| `handoff/` | generated hand-off views of release 1.0, and of release 1.1 in `handoff/1.1`, each with its manifest and guide |
 | `runs/` | run table and records, the sign-off figures (`signoff.csv`) |
