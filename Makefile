@@ -8,7 +8,10 @@ THREADS ?= 8
 RTL_DIR ?= rtl
 FUNC_SDC ?= constraints/rcor_func.sdc
 
-include flow/config.mk
+# Synthesis settings, and the files that hold them
+FLOW_CONFIG ?= flow/config.mk
+FLOW_CONFIG_FILES ?= $(FLOW_CONFIG)
+include $(FLOW_CONFIG)
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
 export FLOW_DIR := $(CURDIR)/flow
@@ -61,14 +64,14 @@ FORCE:
 $(STAMPS)/%.sig: FORCE
 	@bash scripts/stamp.sh $@ '$(RECIPE_$*)' $(INPUTS_$*)
 
-INPUTS_synth := $(VERILOG_FILES) flow/synth.sdc flow/config.mk scripts/count_cells.py scripts/outline.py
+INPUTS_synth := $(VERILOG_FILES) $(SDC_FILE) $(FLOW_CONFIG_FILES) scripts/count_cells.py scripts/outline.py
 RECIPE_synth := $(TOOL_VERSIONS) threads $(THREADS)
 
 # Synthesis
 $(BUILD_DIR)/synth.odb: $(call stamp,synth)
 	@mkdir -p $(REPORTS) $(LOGS)
 	rm -rf $(ORFS_WORK)
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) synth 2>&1 | tee $(LOGS)/synth.log
 	cp $(ORFS_REPORTS)/synth_stat.txt $(REPORTS)/synth_stat.txt
 	python3 scripts/count_cells.py $(ORFS_RESULTS)/1_2_yosys.v --top $(DESIGN_NAME) \
@@ -198,8 +201,17 @@ eco: $(BUILD_DIR)/eco.odb
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(call stamp,eco)
 	$(call run_stage,eco)
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/route.odb $(call stamp,finish)
-	$(call run_stage,finish)
+# Post-route repair inside the chain, for an implementation that sets FINISH_FROM = repair
+REPAIR_SCRIPT ?= flow/f150/repair.tcl
+RECIPE_repair = threads $(THREADS)
+INPUTS_repair = $(REPAIR_SCRIPT) $(ROUTE_FLOW_FILES)
+$(BUILD_DIR)/repair.odb: $(BUILD_DIR)/route.odb $(call stamp,repair)
+	@mkdir -p $(LOGS) && echo "stage repair"
+	$(OPENROAD) $(REPAIR_SCRIPT) 2>&1 | tee $(LOGS)/repair.log
+
+FINISH_FROM ?= route
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINISH_FROM).odb $(call stamp,finish)
+	$(call run_stage,finish,FINISH_INPUT=$(BUILD_DIR)/$(FINISH_FROM).odb)
 	$(call run_stage,final_report)
 	CLOCK_DATABASE=$@ CLOCK_REPORT=$(REPORTS)/final_clocks.txt \
 	  $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/final_clocks.log 2>&1
@@ -325,6 +337,7 @@ slice-check: $(BUILD_DIR)/final.odb
 include flow/measures.mk
 include flow/handoff.mk
 include flow/eco1.mk
+include flow/f150.mk
 
 # Formal proofs that the surviving mutants are invisible at the ports (outside CI, about 7 minutes)
 .PHONY: mutant-proofs mutant-proofs-fail

@@ -2,7 +2,11 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 set ::clock_tree_built 1
-load_stage $::env(BUILD_DIR)/route.odb
+set routed $::env(BUILD_DIR)/route.odb
+if {[info exists ::env(FINISH_INPUT)]} {
+  set routed $::env(FINISH_INPUT)
+}
+load_stage $routed
 
 # Fill the rows
 # Plain fill only, because the kit's decap cells break M1.b.

@@ -1,0 +1,128 @@
+Cavite-RCOR 150 MHz grade
+=========================
+
+The 150 MHz grade is a second speed grade of the correlator, released as
+1.2. It runs clk_core at 6.666 ns and keeps everything else that the
+specification gives: release 1.1's function, the same ports and registers,
+clk_cfg at 50 MHz, the port budgets in ns on the same edges, scan shift at
+25 MHz on four chains, the pass latency limit of 12 cycles and the tile limit
+of 9,800 cycles. It is a drop-in replacement of releases 1.0 and 1.1, so you
+place it on the same die (3,175.20 x 793.80 um) with the same pins, in the
+same places and order. The SRAMs stay in the two rows along the long edges.
+
+The grade is a new implementation from synthesis. Its RTL is release 1.1's
+with the changes below, kept as a patch (``f150/rtl.patch``) on top of release
+1.1's patch, and its flow is release 1.0's stages run with the grade's clock,
+synthesis settings and a post-route repair stage.
+
+Release 1.1 at 6.666 ns
+-----------------------
+
+Release 1.1's routed database was timed at 6.666 ns with the grade's SDC
+(``constraints/f150/rcor_func.sdc``), one corner a session, on its extracted
+parasitics (``scripts/f150/time_release.tcl``). Setup at the slow corner
+fails by 0.52 ns, with a total of -17.70 ns over 110 endpoints. Hold is
+unchanged by the period (+0.12 ns slow, +0.03 ns fast), and the fast corner
+has +1.98 ns of setup slack.
+
+.. list-table:: Setup at the slow corner, release 1.1's routed database at 6.666 ns
+   :header-rows: 1
+
+   * - Class
+     - Failing endpoints
+     - Worst slack (ns)
+     - Cause
+   * - Lane byte products (edge 6, ``half_*_q``)
+     - 53
+     - -0.52
+     - A 16 x 8 Booth product in one cycle, about 27 gates, behind 0.74 ns
+       of fanout buffering on the twiddle and difference registers
+   * - Lane add, round and saturate (edge 8, ``result_*_q``)
+     - 37
+     - -0.39
+     - A 33-bit three-operand add, then rounding, overflow detection and the
+       saturation select in the same cycle
+   * - Formatter valid inputs (``loading_q``, ``write_valid``, ``ready_q``,
+       and the sequencer's ``framing_events_q``)
+     - 6
+     - -0.50
+     - ``ref_valid`` arrives 3.0 ns into the cycle and passes about ten gates,
+       with weak drivers, before the pair state registers
+   * - Peak tracker squarers (``real_low_square_q``, ``imaginary_low_square_q``,
+       ``real_cross_q``, ``neighbour_power_q``)
+     - 14
+     - -0.31
+     - The sample pick (a multiplexer from ``capture_pick_q``) and a 16-bit
+       square in one cycle
+   * - Lane product join (edge 7, ``product_*_q``)
+     - 0
+     - +0.24
+     - A 32-bit add
+   * - Peak tracker argmax, fits and divider (``power_q``, ``best_power_q``,
+       ``peak_address``, ``curvature_q``, ``quotient_q``)
+     - 0
+     - +0.01
+     - Compare and subtract chains, within a few gates of the period
+   * - Crossbar read address and clock-gate enables (``read_addr_q``,
+       ``clock_enable_q``)
+     - 0
+     - +0.01
+     - The request match across four requests, then the address select
+   * - Bank read data (SRAM ``A_DOUT`` to ``read_data_q``)
+     - 0
+     - +1.22
+     - The SRAM's clock-to-output (5.58 ns here), met because the memory
+       tree clocks the banks 0.69 ns ahead of the registers
+   * - Result and register ports
+     - 0
+     - +1.32
+     - Registered outputs
+
+Budget
+------
+
+A register-to-register path at the slow corner has 6.666 ns less the setup
+uncertainty (0.23 ns), the scan flop's setup (0.33 to 0.35 ns), its
+clock-to-output (about 0.68 ns) and 5% of late derate on the rest, which
+leaves about 5.1 ns for logic and wire. An input on the north edge, with its
+3.0 ns budget, leaves about 3.0 ns to the first register. The SRAM read path
+has no room for logic: the read data must be registered at the bank's pins,
+as it is today, and the memory tree must keep clocking the banks at least
+0.5 ns ahead of the registers that take their data.
+
+The grade is built to reach within 5% of the period (0.33 ns) at placement,
+before any repair, with scan flops, clock gates, OCV and uncertainty in, and
+to leave the rest to the flow's repair.
+
+.. list-table:: Fix of each class
+   :header-rows: 1
+
+   * - Class
+     - Fix
+     - Cost
+   * - Lane byte products
+     - Split each 16 x 16 product over one more cycle. The pass latency goes
+       from 11 to 12 cycles, the limit, which is the one free cycle of the
+       pass.
+     - One register stage in each lane, about 200 flops a lane
+   * - Lane add, round and saturate
+     - Register the add's total, and round and saturate it ahead of the
+       output register, whose stage has room
+     - None in cycles
+   * - Formatter valid inputs
+     - Compute the pair state for both values of each valid, and select with
+       the valid last
+     - None in cycles
+   * - Peak tracker squarers
+     - Pick the sample ahead of its register, so that the square starts from
+       a register
+     - None in cycles, if the pick fits the stage before
+   * - Near-zero classes
+     - Left to the flow's repair at the grade's period
+     - None
+
+The extra lane cycle lengthens every pass by one cycle. The 20 forward
+passes, the product pass and the 10 inverse passes then take 12 cycles more
+in all, so a tile pair takes at most 9,463 cycles against the limit of 9,800.
+What this moves at the ports is given in the plan, under the grade's own
+rows.

@@ -1,0 +1,63 @@
+# Release 1.2: the 150 MHz grade, a full implementation of release 1.1's function with its own RTL changes
+
+.PHONY: f150-sources f150-bench
+
+F150_DIR := $(CURDIR)/build/f150
+F150_SRC := $(F150_DIR)/src
+F150_PERIOD := 6.666
+F150_CONFIG := signoff/rcor_f150.toml
+F150_STAMPS := $(F150_DIR)/stamps
+f150_stamp = $(F150_STAMPS)/$(1).sig
+$(F150_STAMPS)/%.sig: FORCE
+	@bash scripts/stamp.sh $@ '$(RECIPE_$*)' $(INPUTS_$*)
+
+f150-sources: $(F150_SRC)/design.json
+
+# Release 1.1's sources with the grade's patches, in the build folder
+INPUTS_f150_sources = scripts/f150/sources.py $(INPUTS_eco1_sources) $(wildcard f150/*.patch)
+RECIPE_f150_sources = sources period $(F150_PERIOD)
+$(F150_SRC)/design.json: $(call f150_stamp,f150_sources)
+	python3 scripts/f150/sources.py --period $(F150_PERIOD) --output $(F150_SRC)
+
+# The grade's bench, as CI runs it
+f150-bench: f150-sources
+	signoff run $(F150_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/f150-bench
+
+# The grade's implementation: release 1.0's stages with the grade's sources, clock and synthesis
+# settings, and a post-route repair stage between routing and fill
+F150_THREADS ?= 6
+F150_FLOW := $(F150_DIR)/flow
+F150_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(F150_FLOW) RTL_DIR=$(F150_SRC)/rtl \
+  FUNC_SDC=$(CURDIR)/constraints/f150/rcor_func.sdc FLOW_CONFIG=flow/f150/config.mk \
+  FLOW_CONFIG_FILES="flow/f150/config.mk flow/config.mk" FINISH_FROM=repair THREADS=$(F150_THREADS)
+
+.PHONY: f150-synth f150-place f150-route f150-flow
+f150-synth: f150-sources
+	$(F150_MAKE) synth
+
+f150-place: f150-sources
+	$(F150_MAKE) flow-place
+
+f150-route: f150-sources
+	$(F150_MAKE) route
+
+f150-flow: f150-sources
+	$(F150_MAKE) flow-route
+
+# Gates with tied inputs in the grade's netlist; the check must fail on release 1.0's netlist,
+# whose hierarchical synthesis left such gates
+F150_SYNTH := $(F150_FLOW)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v
+TIED_ENV = TIED_LEF="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+  TIED_LIBERTY="$(TYP_LIB_FILES)"
+.PHONY: f150-tied-gates f150-tied-gates-fail
+f150-tied-gates:
+	@mkdir -p $(F150_FLOW)/reports
+	$(TIED_ENV) TIED_NETLIST=$(F150_SYNTH) TIED_REPORT=$(F150_FLOW)/reports/tied_gates.txt \
+	  $(OPENROAD) scripts/tied_gates.tcl
+
+f150-tied-gates-fail: $(BUILD_DIR)/synth.odb
+	@mkdir -p $(F150_FLOW)/reports
+	if $(TIED_ENV) TIED_NETLIST=$(ORFS_RESULTS)/1_2_yosys.v TIED_REPORT=$(F150_FLOW)/reports/tied_gates_1.0.txt \
+	    $(OPENROAD) scripts/tied_gates.tcl; then \
+	  echo "f150-tied-gates-fail: the check passed release 1.0's netlist"; exit 1; fi
+	@echo "f150-tied-gates-fail: release 1.0's netlist fails the check, as it must"
