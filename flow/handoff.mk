@@ -74,7 +74,8 @@ $(HANDOFF_NETLISTS) &: $(HANDOFF)/inputs.sha256 scripts/handoff/write_netlist.tc
 
 # Parasitics at every sign-off corner
 # The flow's own SPEF is taken where it has one, after a fresh extraction has reproduced it, so
-# that the typical corner's is known to be made the same way.
+# that the typical corner's is known to be made the same way. The extractor's time of writing is
+# replaced, so that the same wires always give the same file.
 $(HANDOFF_SPEFS) &: $(HANDOFF)/inputs.sha256 scripts/handoff/write_spef.tcl flow/report.tcl
 	rm -rf $(HANDOFF)/extracted && mkdir -p $(HANDOFF)/extracted
 	HANDOFF_DATABASE=$(BUILD_DIR)/final.odb HANDOFF_SPEF=$(HANDOFF)/extracted/CORNER.spef \
@@ -92,6 +93,7 @@ $(HANDOFF_SPEFS) &: $(HANDOFF)/inputs.sha256 scripts/handoff/write_spef.tcl flow
 	  fi; \
 	done
 	rm -rf $(HANDOFF)/extracted
+	sed -i 's/^\*DATE .*/*DATE "not recorded"/' $(HANDOFF_SPEFS)
 
 # Hand-off SDC of each mode, written in the routed database and checked in sta at each corner
 # The view holds nothing that depends on the corner, so the three sessions must write the same text.

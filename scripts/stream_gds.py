@@ -104,8 +104,11 @@ def main():
 
     if errors:
         sys.exit(f"stream_gds: {errors} errors, no GDS written")
-    result.write(args.output)
-    print(f"stream_gds: wrote {args.output}")
+    # Write no time stamps, so that the same layout always gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(args.output, options)
+    print(f"stream_gds: wrote {args.output} without time stamps")
 
 
 if __name__ == "__main__":
