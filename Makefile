@@ -83,12 +83,16 @@ $(BUILD_DIR)/synth.odb: $(call stamp,synth)
 
 # Stages after synthesis, each reading the database of the one before
 RECIPE_floorplan = threads $(THREADS) core $(CORE_WIDTH) $(CORE_HEIGHT)
+# An implementation may give its own script of a stage in STAGE_OVERRIDES
+STAGE_OVERRIDES ?=
+stage_tcl = $(firstword $(if $(STAGE_OVERRIDES),$(wildcard $(STAGE_OVERRIDES)/$(1).tcl)) flow/$(1).tcl)
 $(foreach stage,scan pdn ties slices global_place detail_place scan_stitch,\
-  $(eval RECIPE_$(stage) = threads $$(THREADS))$(eval INPUTS_$(stage) = flow/$(stage).tcl $$(STAGE_FILES)))
-INPUTS_floorplan = flow/floorplan.tcl $(STAGE_FILES)
+  $(eval RECIPE_$(stage) = threads $$(THREADS))$(eval INPUTS_$(stage) = $(call stage_tcl,$(stage)) $$(STAGE_FILES)))
+INPUTS_floorplan = $(call stage_tcl,floorplan) $(STAGE_FILES)
+INPUTS_global_place += $(if $(STAGE_OVERRIDES),$(wildcard $(STAGE_OVERRIDES)/pins.txt))
 
 run_stage = @mkdir -p $(LOGS) && echo "stage $(1)" && \
-  $(2) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
+  $(2) $(OPENROAD) $(call stage_tcl,$(1)) 2>&1 | tee $(LOGS)/$(1).log
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.odb $(call stamp,floorplan)
 	$(call run_stage,floorplan,CORE_WIDTH=$(call outline_value,CORE_WIDTH) CORE_HEIGHT=$(call outline_value,CORE_HEIGHT))
@@ -156,13 +160,13 @@ SHIFT_SDC ?= constraints/rcor_shift.sdc
 ROUTE_FLOW_FILES := flow/report.tcl $(STAGE_FILES)
 $(foreach stage,clock_tree cts shift_hold global_route route eco finish,\
   $(eval RECIPE_$(stage) = threads $$(THREADS) placed $$(notdir $$(PLACED_ODB))))
-INPUTS_clock_tree = flow/clock_tree.tcl $(STAGE_FILES)
-INPUTS_cts = flow/cts.tcl $(ROUTE_FLOW_FILES) scripts/clock_report.tcl
-INPUTS_shift_hold = flow/shift_hold.tcl $(ROUTE_FLOW_FILES) $(SHIFT_SDC)
-INPUTS_global_route = flow/global_route.tcl $(ROUTE_FLOW_FILES)
-INPUTS_route = flow/route.tcl $(ROUTE_FLOW_FILES)
-INPUTS_eco = flow/eco.tcl $(ROUTE_FLOW_FILES)
-INPUTS_finish = flow/finish.tcl flow/final_report.tcl $(ROUTE_FLOW_FILES) scripts/clock_report.tcl
+INPUTS_clock_tree = $(call stage_tcl,clock_tree) $(STAGE_FILES)
+INPUTS_cts = $(call stage_tcl,cts) $(ROUTE_FLOW_FILES) scripts/clock_report.tcl
+INPUTS_shift_hold = $(call stage_tcl,shift_hold) $(ROUTE_FLOW_FILES) $(SHIFT_SDC)
+INPUTS_global_route = $(call stage_tcl,global_route) $(ROUTE_FLOW_FILES)
+INPUTS_route = $(call stage_tcl,route) $(ROUTE_FLOW_FILES)
+INPUTS_eco = $(call stage_tcl,eco) $(ROUTE_FLOW_FILES)
+INPUTS_finish = $(call stage_tcl,finish) $(call stage_tcl,final_report) $(ROUTE_FLOW_FILES) scripts/clock_report.tcl
 INPUTS_gds = scripts/stream_gds.py
 RECIPE_gds = $(PLATFORM_DIR) $(ADDITIONAL_LEFS) $(ADDITIONAL_GDS)
 INPUTS_layout = scripts/layout_png.py
@@ -235,7 +239,7 @@ SIGNOFF_OUT := build/signoff
 .PHONY: ci model-test unit-test function early fourstate latency
 
 # Every check runs, even after one has failed, and the last line counts them
-CI_CHECKS := model-test unit-test latency function eco-bench flow-place check-floorplan-fail early fourstate
+CI_CHECKS := model-test unit-test latency function eco-bench f150-bench flow-place check-floorplan-fail early fourstate
 ci:
 	@mkdir -p build; passed=0; failed=0; failures=""; \
 	for check in $(CI_CHECKS); do \
@@ -282,28 +286,40 @@ latency:
 	  echo "latency: the probe passed a limit of 9 cycles"; exit 1; fi
 	@echo "latency: the probe fails a limit of 9 cycles, as it must"
 
-# Whole sign-off: release 1.0 and the release 1.1 ECO from a clean checkout to GDS, then both
-# sign-off configurations side by side, the hand-off guides written from their reports, and the
-# project's own scripts on both databases for what the command does not measure. Every step runs, and the target fails at the end if any of them failed.
+# Whole sign-off: release 1.0, the release 1.1 ECO and the 150 MHz grade from a clean checkout to
+# GDS, then the three sign-off configurations side by side, the hand-off guides written from their
+# reports, and the project's own scripts on the three databases for what the command does not
+# measure. The grade's implementation runs beside release 1.0's and the ECO, on its own threads.
+# Every step after the flows runs, and the target fails at the end if any of them failed.
 FLOW_REL = $(patsubst $(CURDIR)/%,%,$(BUILD_DIR))
-SIGNOFF_THREADS ?= 7
-.PHONY: signoff slice-check signoff-scripts
-signoff: flow-route handoff eco-flow eco-handoff
-	@failed=""; \
+SIGNOFF_THREADS ?= 5
+F150_FLOW_LOG := $(CURDIR)/build/f150-flow.log
+.PHONY: signoff signoff-flows slice-check signoff-scripts
+signoff-flows:
+	@mkdir -p build
+	@echo "signoff: the grade's flow runs in the background, log in $(F150_FLOW_LOG)"
+	$(MAKE) --no-print-directory f150-flow f150-handoff > $(F150_FLOW_LOG) 2>&1 & grade=$$!; \
+	status=0; $(MAKE) --no-print-directory flow-route handoff eco-flow eco-handoff || status=1; \
+	wait $$grade || { tail -n 40 $(F150_FLOW_LOG); echo "signoff: the grade's flow failed"; status=1; }; \
+	exit $$status
+
+signoff: signoff-flows
+	@mkdir -p $(SIGNOFF_OUT); failed=""; \
 	signoff run signoff/rcor.toml -j $(SIGNOFF_THREADS) -D flow=$(FLOW_REL) --record --out $(SIGNOFF_OUT)/rcor \
 	  > $(SIGNOFF_OUT)-rcor.log 2>&1 & frozen=$$!; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) -D flow=$(FLOW_REL) -D eco=$(ECO_REL) --record \
 	  --out $(SIGNOFF_OUT)/rcor_eco1 > $(SIGNOFF_OUT)-rcor_eco1.log 2>&1 & eco=$$!; \
+	signoff run $(F150_CONFIG) -j $(SIGNOFF_THREADS) -D grade=$(F150_REL) -D eco=$(ECO_REL) --record \
+	  --out $(SIGNOFF_OUT)/rcor_f150 > $(SIGNOFF_OUT)-rcor_f150.log 2>&1 & grade=$$!; \
 	wait $$frozen || failed="$$failed signoff:rcor"; \
 	wait $$eco || failed="$$failed signoff:rcor_eco1"; \
-	tail -n 40 $(SIGNOFF_OUT)-rcor.log $(SIGNOFF_OUT)-rcor_eco1.log; \
-	$(MAKE) --no-print-directory handoff-commit || failed="$$failed handoff-commit"; \
-	$(MAKE) --no-print-directory eco-handoff-commit || failed="$$failed eco-handoff-commit"; \
-	for script in $(FROZEN_SCRIPTS) $(ECO_SCRIPTS); do \
-	  $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; \
+	wait $$grade || failed="$$failed signoff:rcor_f150"; \
+	tail -n 40 $(SIGNOFF_OUT)-rcor.log $(SIGNOFF_OUT)-rcor_eco1.log $(SIGNOFF_OUT)-rcor_f150.log; \
+	for step in handoff-commit eco-handoff-commit f150-handoff-commit $(FROZEN_SCRIPTS) $(ECO_SCRIPTS) $(F150_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both sign-off configurations and every project script passed"
+	echo "signoff: the three sign-off configurations and every project script passed"
 
 # The project's own scripts on release 1.0's database
 FROZEN_SCRIPTS := slice-check measures frozen-latency frozen-fourstate frozen-scan-shift
@@ -320,13 +336,17 @@ frozen-scan-shift: $(BUILD_DIR)/final.odb
 # The release bars, over the build that make signoff left
 # The sign-off command takes --release only in a run without --record (run S10).
 .PHONY: signoff-release
-signoff-release: flow-route handoff eco-flow eco-handoff
+signoff-release:
+	@mkdir -p $(SIGNOFF_OUT); \
 	signoff run signoff/rcor.toml -j $(SIGNOFF_THREADS) -D flow=$(FLOW_REL) --release --out $(SIGNOFF_OUT)/release \
 	  > $(SIGNOFF_OUT)-release.log 2>&1 & frozen=$$!; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) -D flow=$(FLOW_REL) -D eco=$(ECO_REL) --release \
 	  --out $(SIGNOFF_OUT)/release_eco1 > $(SIGNOFF_OUT)-release_eco1.log 2>&1 & eco=$$!; \
+	signoff run $(F150_CONFIG) -j $(SIGNOFF_THREADS) -D grade=$(F150_REL) -D eco=$(ECO_REL) --release \
+	  --out $(SIGNOFF_OUT)/release_f150 > $(SIGNOFF_OUT)-release_f150.log 2>&1 & grade=$$!; \
 	failed=""; wait $$frozen || failed="$$failed rcor"; wait $$eco || failed="$$failed rcor_eco1"; \
-	tail -n 40 $(SIGNOFF_OUT)-release.log $(SIGNOFF_OUT)-release_eco1.log; \
+	wait $$grade || failed="$$failed rcor_f150"; \
+	tail -n 40 $(SIGNOFF_OUT)-release.log $(SIGNOFF_OUT)-release_eco1.log $(SIGNOFF_OUT)-release_f150.log; \
 	if [ -n "$$failed" ]; then echo "signoff-release: failed:$$failed"; exit 1; fi
 
 # Slice placement, utilization and the other floorplan targets on the routed database

@@ -29,7 +29,8 @@ F150_THREADS ?= 6
 F150_FLOW := $(F150_DIR)/flow
 F150_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(F150_FLOW) RTL_DIR=$(F150_SRC)/rtl \
   FUNC_SDC=$(CURDIR)/constraints/f150/rcor_func.sdc FLOW_CONFIG=flow/f150/config.mk \
-  FLOW_CONFIG_FILES="flow/f150/config.mk flow/config.mk" FINISH_FROM=repair THREADS=$(F150_THREADS)
+  FLOW_CONFIG_FILES="flow/f150/config.mk flow/config.mk" STAGE_OVERRIDES=flow/f150 FINISH_FROM=repair \
+  HANDOFF_REFERENCES=flow/f150/handoff_references.txt THREADS=$(F150_THREADS)
 
 .PHONY: f150-synth f150-place f150-route f150-flow
 f150-synth: f150-sources
@@ -61,3 +62,42 @@ f150-tied-gates-fail: $(BUILD_DIR)/synth.odb
 	    $(OPENROAD) scripts/tied_gates.tcl; then \
 	  echo "f150-tied-gates-fail: the check passed release 1.0's netlist"; exit 1; fi
 	@echo "f150-tied-gates-fail: release 1.0's netlist fails the check, as it must"
+
+# Pins of release 1.1, which the grade keeps
+.PHONY: f150-pins
+f150-pins: $(ECO_DIR)/final.odb
+	PINS_DATABASE=$(ECO_REL)/final.odb PINS_OUTPUT=flow/f150/pins.txt $(OPENROAD) scripts/f150/write_pins.tcl
+
+# Hand-off views of release 1.2, made from the grade's database as release 1.0's are from its flow
+F150_REL = $(patsubst $(CURDIR)/%,%,$(F150_FLOW))
+F150_HANDOFF_MAKE = $(F150_MAKE) HANDOFF_COMMITTED=handoff/1.2 HANDOFF_RELEASE=1.2 \
+  SIGNOFF_REPORT=$(SIGNOFF_OUT)/rcor_f150/report.json
+.PHONY: f150-handoff f150-handoff-commit f150-handoff-references
+f150-handoff:
+	$(F150_HANDOFF_MAKE) handoff
+
+f150-handoff-commit:
+	$(F150_HANDOFF_MAKE) handoff-commit
+
+f150-handoff-references:
+	$(F150_HANDOFF_MAKE) handoff-references
+
+# The project's own scripts on the grade's database and netlist
+.PHONY: f150-slice-check f150-measures f150-latency f150-fourstate f150-scan-shift
+f150-slice-check:
+	$(F150_MAKE) slice-check
+
+f150-measures:
+	$(F150_MAKE) measures
+
+f150-latency: f150-sources
+	BUILD_DIR=$(F150_DIR)/latency DESIGN_JSON=$(F150_SRC)/design.json bash scripts/latency.sh 12
+
+f150-fourstate:
+	NETLIST=$(F150_SYNTH) DESIGN_JSON=$(F150_SRC)/design.json bash scripts/fourstate.sh
+
+f150-scan-shift:
+	bash scripts/scan_shift.sh --netlist $(F150_FLOW)/final.v --chains $(F150_FLOW)/reports/scan_chains.txt
+
+F150_SCRIPTS := f150-tied-gates f150-tied-gates-fail f150-slice-check f150-measures f150-latency f150-fourstate \
+  f150-scan-shift

@@ -23,7 +23,7 @@ HANDOFF_SDC_shift := $(abspath $(SHIFT_SDC))
 
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(call view,_$(corner).spef))
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(call view,_$(mode).sdc))
-HANDOFF_REFERENCES := flow/handoff_references.txt
+HANDOFF_REFERENCES ?= flow/handoff_references.txt
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(call view,_$(corner).lib))
 HANDOFF_NETLISTS := $(call view,.v) $(call view,_power.v)
 HANDOFF_SLICE_SCRIPTS := $(HANDOFF)/flow/slices.tcl $(HANDOFF)/flow/load.tcl $(HANDOFF)/scripts/check_floorplan.tcl
