@@ -33,7 +33,7 @@ HANDOFF_VIEWS := $(call view,.gds) $(call view,.odb) $(HANDOFF_NETLISTS) $(HANDO
 HANDOFF_CHECKS := $(HANDOFF_LOGS)/check_lef.txt $(HANDOFF_LOGS)/check_liberty.txt
 manifest = python3 scripts/handoff/write_manifest.py --handoff $(HANDOFF) --build $(BUILD_DIR) \
   --design $(DESIGN_NAME) --template scripts/handoff/README.rst.in --signoff-report $(SIGNOFF_REPORT) \
-  --scan-chains $(SCAN_CHAINS) --release $(HANDOFF_RELEASE) --output $(1)
+  --scan-chains $(SCAN_CHAINS) --release $(HANDOFF_RELEASE) --references $(HANDOFF_REFERENCES) --output $(1)
 
 handoff: $(HANDOFF)/MANIFEST
 	@echo "handoff: views in $(HANDOFF)"

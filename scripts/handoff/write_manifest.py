@@ -57,6 +57,8 @@ def main():
     parser.add_argument("--signoff-report", type=pathlib.Path)
     parser.add_argument("--release", required=True, help="release that the views belong to")
     parser.add_argument("--scan-chains", required=True)
+    parser.add_argument("--references", default="flow/handoff_references.txt",
+                        help="file of the hand-off SDC's reference registers")
     parser.add_argument("--output", type=pathlib.Path, required=True)
     args = parser.parse_args()
     design, handoff, logs = args.design, args.handoff, args.handoff / "logs"
@@ -201,6 +203,7 @@ def main():
                 ["Mode", "Corner", "Setup slack (ns)", "Hold slack (ns)", "Flow's final report, setup and hold (ns)"],
                 timing,
             ),
+            "references": args.references,
             "core_width": block["core_width_um"],
             "core_height": block["core_height_um"],
         }
