@@ -101,28 +101,49 @@ to leave the rest to the flow's repair.
      - Fix
      - Cost
    * - Lane byte products
-     - Split each 16 x 16 product over one more cycle. The pass latency goes
-       from 11 to 12 cycles, the limit, which is the one free cycle of the
-       pass.
-     - One register stage in each lane, about 200 flops a lane
+     - Form each 16 x 16 product from four 16 x 4 nibble products at edge 6,
+       join them into the two byte products at edge 7 and into the product
+       at edge 8. A nibble product is two Booth partial products, against
+       four for a byte product. The pass latency goes from 11 to 12 cycles,
+       the limit, which is the one free cycle of the pass.
+     - About 370 flops a lane for the nibble products
    * - Lane add, round and saturate
-     - Register the add's total, and round and saturate it ahead of the
-       output register, whose stage has room
-     - None in cycles
+     - Register the 33-bit sum with its rounding constant at edge 9, and round
+       and saturate it ahead of the output register at edge 10, whose stage
+       held only the output select and the top-bit flag
+     - 32 flops a lane for the wider sum
    * - Formatter valid inputs
-     - Compute the pair state for both values of each valid, and select with
-       the valid last
-     - None in cycles
+     - Form the next load state (loading, ready, beat valid) for each of the
+       four pairs of stream valids, and select one by the valids last. The
+       sequencer's abandon no longer waits for this cycle's beats, which the
+       formatter now applies itself.
+     - None in cycles or flops
    * - Peak tracker squarers
-     - Pick the sample ahead of its register, so that the square starts from
-       a register
-     - None in cycles, if the pick fits the stage before
+     - Move a neighbour's bin into bin 0 as the captured group is registered,
+       so that the squarers see only the two-way select of the half
+     - Two flops fewer (the pick register)
+   * - Sequencer
+     - Carry requests and lane valids to edge 10, gather the lane outputs at
+       edge 11 and drain each pass for 12 cycles
+     - About 50 flops
    * - Near-zero classes
-     - Left to the flow's repair at the grade's period
+     - Left to the flow's repair at the grade's period (the sequencer's
+       ``framing_events_q`` from ``ref_valid``, -0.08 ns, and
+       ``neighbour_power_q``, -0.06 ns, in release 1.1's database)
      - None
 
-The extra lane cycle lengthens every pass by one cycle. The 20 forward
-passes, the product pass and the 10 inverse passes then take 12 cycles more
-in all, so a tile pair takes at most 9,463 cycles against the limit of 9,800.
-What this moves at the ports is given in the plan, under the grade's own
-rows.
+The changes add about 850 flops in all. The extra lane cycle lengthens every
+pass by one cycle. The 20 forward passes, the product pass and the 10 inverse
+passes then take 12 cycles more in all, so a tile pair takes at most 9,463
+cycles against the limit of 9,800, and the bench's workload run measures
+9,438 (9,426 in release 1.1). At the ports, the product pass and the
+saturations that SAT_COUNT takes move by one and two edges (edge 5,135 + s
+and 5,147 + s after the last beat), and each result comes 12 cycles later
+after its pair's last beat. The design plan gives the grade's pipeline and
+schedule (Engine and schedule, The 150 MHz grade).
+
+The RTL changes are ``f150/rtl.patch`` on release 1.1's sources, and the
+bench's two schedule constants for the CLEAR collision run are
+``f150/bench.patch``. ``make f150-bench`` runs the sign-off command's bench at
+6.666 ns on the patched sources. Without the bench patch its CLEAR run fails
+(SAT_COUNT expected 1, seen 3), so that run sees the moved edge.

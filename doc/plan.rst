@@ -326,6 +326,47 @@ clamped part is counted on the edge on which the bank takes the part's write
 (edge 11), so SAT_COUNT takes the saturations of product step ``s`` on edge
 5,145 + ``s`` after the last beat.
 
+The 150 MHz grade
+^^^^^^^^^^^^^^^^^
+
+Release 1.2 runs clk_core at 6.666 ns, where a 16 x 8 byte product does not
+fit one cycle. Its lanes form each product from four 16 x 4 nibble products,
+so the lane has one stage more and the pass latency L is 12 cycles, the
+limit. Everything else in the engine is as above. The reasons and the timing
+of each stage are given in the grade's design note (Cavite-RCOR 150 MHz
+grade).
+
+.. list-table:: Lane pipeline of the 150 MHz grade
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 0 to 5
+     - as above
+   * - 6
+     - nibble products (16 x 4)
+   * - 7
+     - byte products (16 x 8)
+   * - 8
+     - products joined
+   * - 9
+     - products added with the rounding constant
+   * - 10
+     - lane output, rounded and saturated
+   * - 11
+     - write data and write address, after bank selection
+   * - 12
+     - the bank takes the write
+
+With L = 12 the forward passes take 20 x 256 + 12 = 5,132 cycles, the product
+pass 524 and the inverse passes 10 x 268 = 2,680, so a tile pair takes at
+most 9,463 cycles from its first accepted beat to its result beat. The
+product pass loads the read address of step ``s`` on edge 5,135 + ``s`` after
+the last beat, and SAT_COUNT takes that step's saturations on edge
+5,147 + ``s``. The peak search, the fits and the result register keep their
+cycles, so the readies for the next pair still rise 19 cycles before
+``res_valid``.
+
 Clocks and resets
 -----------------
 
