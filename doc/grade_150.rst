@@ -120,7 +120,9 @@ to leave the rest to the flow's repair.
      - None in cycles or flops
    * - Peak tracker squarers
      - Move a neighbour's bin into bin 0 as the captured group is registered,
-       so that the squarers see only the two-way select of the half
+       and move a window group's bins 2 and 3 down into bins 0 and 1 on the
+       edge after, so that the squarers start from bins 0 and 1 with no
+       select. An assertion checks that no group is captured on that edge.
      - Two flops fewer (the pick register)
    * - Sequencer
      - Carry requests and lane valids to edge 10, gather the lane outputs at
