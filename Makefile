@@ -160,6 +160,9 @@ SHIFT_SDC ?= constraints/rcor_shift.sdc
 ROUTE_FLOW_FILES := flow/report.tcl $(STAGE_FILES)
 $(foreach stage,clock_tree cts shift_hold global_route route eco finish,\
   $(eval RECIPE_$(stage) = threads $$(THREADS) placed $$(notdir $$(PLACED_ODB))))
+export SETUP_REPAIR_SEQUENCE
+RECIPE_cts += $(if $(SETUP_REPAIR_SEQUENCE),setup sequence $(SETUP_REPAIR_SEQUENCE))
+RECIPE_global_route += $(if $(SETUP_REPAIR_SEQUENCE),setup sequence $(SETUP_REPAIR_SEQUENCE))
 INPUTS_clock_tree = $(call stage_tcl,clock_tree) $(STAGE_FILES)
 INPUTS_cts = $(call stage_tcl,cts) $(ROUTE_FLOW_FILES) scripts/clock_report.tcl
 INPUTS_shift_hold = $(call stage_tcl,shift_hold) $(ROUTE_FLOW_FILES) $(SHIFT_SDC)

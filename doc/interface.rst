@@ -25,7 +25,7 @@ Ports
      - 1
      -
      - north
-     - core clock, 133 MHz
+     - core clock, 133 MHz (150 MHz in release 1.2)
    * - ``rst_core_n``
      - in
      - 1
@@ -309,8 +309,8 @@ applied it. The bits may be combined, and are applied in one clk_core cycle.
    * - 3
      - CLEAR
      - clears SAT_COUNT, FRAME_COUNT, the pair count in STATUS and the
-       sticky flags, which in release 1.1 then count the events of the
-       command's own core cycle (see Where requests meet)
+       sticky flags, which in releases 1.1 and 1.2 then count the events
+       of the command's own core cycle (see Where requests meet)
 
 The core starts a pair only while armed, when it is idle or has finished
 reading the previous pair's surface. Starting a pair with a nonzero pair count
@@ -387,7 +387,7 @@ Where requests meet
   is disarmed.
 * A new result and a RESULT_LO read in one core cycle: the read returns the
   word before the new one, with its own high half held.
-* A CLEAR and counted events in one core cycle, in release 1.1: the counters
+* A CLEAR and counted events in one core cycle, in releases 1.1 and 1.2: the counters
   restart from that cycle's events. SAT_COUNT holds the cycle's saturations,
   FRAME_COUNT its framing events and PAIRS in STATUS its result load (0 or
   1), and SATURATED and FRAMING are set if the cycle had such an event and

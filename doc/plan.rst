@@ -332,9 +332,11 @@ The 150 MHz grade
 Release 1.2 runs clk_core at 6.666 ns, where a 16 x 8 byte product does not
 fit one cycle. Its lanes form each product from four 16 x 4 nibble products,
 so the lane has one stage more and the pass latency L is 12 cycles, the
-limit. Everything else in the engine is as above. The reasons and the timing
-of each stage are given in the grade's design note (Cavite-RCOR 150 MHz
-grade).
+limit. The sequencer carries each request and lane valid one edge further,
+so the lane's clock gate is enabled by a pair at any of edges 3 to 10, and a
+pass write flags its bank for the next cycle as it reaches edge 9. Everything
+else in the engine is as above. The reasons and the timing of each stage are
+given in the grade's design note (Cavite-RCOR 150 MHz grade).
 
 .. list-table:: Lane pipeline of the 150 MHz grade
    :header-rows: 1
@@ -378,7 +380,7 @@ Clocks and resets
      - Mode ``shift``
      - Uncertainty (hold, setup)
    * - ``clk_core``
-     - 7.518 ns
+     - 7.518 ns (6.666 ns in the 150 MHz grade)
      - 40 ns
      - 0.05 ns, 0.23 ns
    * - ``clk_cfg``
@@ -423,7 +425,7 @@ Both resets
 
 Minimum reset length
   Each reset must be held low for at least 60 ns, which is three cycles of
-  clk_cfg and eight of clk_core. The assertion itself acts at once in both
+  clk_cfg and eight of clk_core (nine in the 150 MHz grade). The assertion itself acts at once in both
   domains. The length lets every reset synchronizer, in both domains, see the
   reset at a clock edge, so the handshake registers on both sides are held
   clear for at least two clk_cfg edges together.
@@ -555,7 +557,8 @@ K1 falls up to one core period (7.518 ns) after C1. A first stage can miss
 the change only when it lands on a core edge, and then takes it one period
 later, which is still within that range. K5 therefore falls 30.1 to 37.6 ns
 after C1, always inside the cycle before C3 with 2.4 ns to spare, so the
-round trip does not depend on the phase between the clocks.
+round trip does not depend on the phase between the clocks. In the 150 MHz
+grade K5 falls 26.7 to 33.3 ns after C1, with 6.7 ns to spare.
 
 .. list-table::
    :header-rows: 1
@@ -695,7 +698,8 @@ gates' enable registers and the SRAMs are clocked without a gate.
      - Enable
    * - ``g_lane[i].u_gate_lane``
      - lane ``i``
-     - a pair of the lane at any of edges 3 to 9
+     - a pair of the lane at any of edges 3 to 9 (3 to 10 in the 150 MHz
+       grade)
    * - ``g_bank[j].u_gate`` in ``u_crossbar_west`` and ``u_crossbar_east``
      - slice ``j`` of the side: the read and write capture, addresses, write
        data, routes and read data of one bank
@@ -735,7 +739,8 @@ the flags, by tile and bank, as follows.
    * - bank window read
      - the bank of the window address, as the read is issued
    * - pass writes
-     - the bank of each write request as it reaches edge 8
+     - the bank of each write request as it reaches edge 8 (edge 9 in the
+       150 MHz grade)
    * - peak tracker reads
      - all four banks of tile M, while the tracker is busy or its read flag
        is set

@@ -233,9 +233,15 @@ if {$worst_fanout > 8} {
 set clock_buffers [clock_buffer_count]
 
 # Repair setup, then hold, at both corners
+# An implementation may leave out moves of the setup repair in SETUP_REPAIR_SEQUENCE. At 6.666 ns the
+# buffer move strung chains of up to 40 buffers on side paths here (the 150 MHz grade's first run).
+set setup_sequence unbuffer,sizeup,swap,buffer,clone,split
+if {[info exists ::env(SETUP_REPAIR_SEQUENCE)]} {
+  set setup_sequence $::env(SETUP_REPAIR_SEQUENCE)
+}
 estimate_parasitics -placement
 repair_timing -setup -match_cell_footprint -setup_margin 0.3 -max_utilization 70 -repair_tns 100 \
-  -sequence unbuffer,sizeup,swap,buffer,clone,split
+  -sequence $setup_sequence
 set before [instance_set]
 repair_timing -hold -match_cell_footprint -hold_margin 0.05 -max_utilization 75
 lassign [count_new_instances $before] hold_buffers memory_hold_buffers

@@ -26,11 +26,15 @@ f150-bench: f150-sources
 # The grade's implementation: release 1.0's stages with the grade's sources, clock and synthesis
 # settings, and a post-route repair stage between routing and fill
 F150_THREADS ?= 6
+# Setup repair after the clock tree and at global route without the buffer move, which strung
+# chains of up to 40 buffers on side paths at this period (run A1)
+F150_SETUP_REPAIR_SEQUENCE := unbuffer,sizeup,swap,clone,split
 F150_FLOW := $(F150_DIR)/flow
 F150_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(F150_FLOW) RTL_DIR=$(F150_SRC)/rtl \
   FUNC_SDC=$(CURDIR)/constraints/f150/rcor_func.sdc FLOW_CONFIG=flow/f150/config.mk \
   FLOW_CONFIG_FILES="flow/f150/config.mk flow/config.mk" STAGE_OVERRIDES=flow/f150 FINISH_FROM=repair \
-  HANDOFF_REFERENCES=flow/f150/handoff_references.txt THREADS=$(F150_THREADS)
+  HANDOFF_REFERENCES=flow/f150/handoff_references.txt SETUP_REPAIR_SEQUENCE=$(F150_SETUP_REPAIR_SEQUENCE) \
+  THREADS=$(F150_THREADS)
 
 .PHONY: f150-synth f150-place f150-route f150-flow
 f150-synth: f150-sources

@@ -62,11 +62,15 @@ global_route -end_incremental -congestion_report_file $congestion_report
 set hold_buffers 0
 set memory_hold_buffers 0
 set cells_before [llength [$block getInsts]]
+set setup_sequence unbuffer,sizeup,swap,buffer,clone,split
+if {[info exists ::env(SETUP_REPAIR_SEQUENCE)]} {
+  set setup_sequence $::env(SETUP_REPAIR_SEQUENCE)
+}
 estimate_parasitics -global_routing
 for {set round 1} {$round <= 3} {incr round} {
   repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
   repair_timing -setup -match_cell_footprint -setup_margin 0.2 -max_utilization 70 -repair_tns 100 \
-    -sequence unbuffer,sizeup,swap,buffer,clone,split
+    -sequence $setup_sequence
   set existing [instance_set]
   repair_timing -hold -match_cell_footprint -hold_margin 0.05 -max_utilization 75
   lassign [count_new_instances $existing] added at_memory
