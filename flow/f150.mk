@@ -87,7 +87,13 @@ f150-handoff-references:
 	$(F150_HANDOFF_MAKE) handoff-references
 
 # The project's own scripts on the grade's database and netlist
-.PHONY: f150-slice-check f150-measures f150-latency f150-fourstate f150-scan-shift
+# The grade keeps the 133 MHz die, so its start is set by its logic (54.4% in run A1), not by the
+# 52% rule that fixed that die. Its floorplan window keeps the 0.04 width of the 133 MHz one.
+.PHONY: f150-check-floorplan f150-slice-check f150-measures f150-latency f150-fourstate f150-scan-shift
+F150_FLOORPLAN_WINDOW := 0.52 0.56
+f150-check-floorplan:
+	$(F150_MAKE) check-floorplan CHECK_FLOORPLAN_WINDOW="$(F150_FLOORPLAN_WINDOW)"
+
 f150-slice-check:
 	$(F150_MAKE) slice-check
 
@@ -103,5 +109,5 @@ f150-fourstate:
 f150-scan-shift:
 	bash scripts/scan_shift.sh --netlist $(F150_FLOW)/final.v --chains $(F150_FLOW)/reports/scan_chains.txt
 
-F150_SCRIPTS := f150-tied-gates f150-tied-gates-fail f150-slice-check f150-measures f150-latency f150-fourstate \
+F150_SCRIPTS := f150-tied-gates f150-tied-gates-fail f150-check-floorplan f150-slice-check f150-measures f150-latency f150-fourstate \
   f150-scan-shift

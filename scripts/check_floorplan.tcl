@@ -38,6 +38,10 @@ set tolerance [expr {[$block getDbUnitsPerMicron] / 100}]
 
 # Targets
 set utilization_window [dict create floorplan {0.50 0.54} place {0.50 0.70} final {0.50 0.75}]
+# An implementation on a die fixed by another gives its own floorplan window
+if {[info exists ::env(CHECK_FLOORPLAN_WINDOW)]} {
+  dict set utilization_window floorplan $::env(CHECK_FLOORPLAN_WINDOW)
+}
 set aspect_target 4.0
 set die_area_max 2530000
 set halo_x 20.0
