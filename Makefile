@@ -160,9 +160,10 @@ SHIFT_SDC ?= constraints/rcor_shift.sdc
 ROUTE_FLOW_FILES := flow/report.tcl $(STAGE_FILES)
 $(foreach stage,clock_tree cts shift_hold global_route route eco finish,\
   $(eval RECIPE_$(stage) = threads $$(THREADS) placed $$(notdir $$(PLACED_ODB))))
-export SETUP_REPAIR_SEQUENCE
-RECIPE_cts += $(if $(SETUP_REPAIR_SEQUENCE),setup sequence $(SETUP_REPAIR_SEQUENCE))
-RECIPE_global_route += $(if $(SETUP_REPAIR_SEQUENCE),setup sequence $(SETUP_REPAIR_SEQUENCE))
+export SETUP_REPAIR_SEQUENCE GRT_LAYER_ADJUSTMENTS
+RECIPE_cts := $(strip $(RECIPE_cts) $(if $(SETUP_REPAIR_SEQUENCE),setup sequence $(SETUP_REPAIR_SEQUENCE)))
+RECIPE_global_route := $(strip $(RECIPE_global_route) $(if $(SETUP_REPAIR_SEQUENCE),setup sequence \
+  $(SETUP_REPAIR_SEQUENCE)) $(if $(GRT_LAYER_ADJUSTMENTS),adjustments $(GRT_LAYER_ADJUSTMENTS)))
 INPUTS_clock_tree = $(call stage_tcl,clock_tree) $(STAGE_FILES)
 INPUTS_cts = $(call stage_tcl,cts) $(ROUTE_FLOW_FILES) scripts/clock_report.tcl
 INPUTS_shift_hold = $(call stage_tcl,shift_hold) $(ROUTE_FLOW_FILES) $(SHIFT_SDC)
@@ -210,7 +211,7 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(call stamp,eco)
 
 # Post-route repair inside the chain, for an implementation that sets FINISH_FROM = repair
 REPAIR_SCRIPT ?= flow/f150/repair.tcl
-RECIPE_repair = threads $(THREADS)
+RECIPE_repair = threads $(THREADS) adjustments $(GRT_LAYER_ADJUSTMENTS)
 INPUTS_repair = $(REPAIR_SCRIPT) $(ROUTE_FLOW_FILES)
 $(BUILD_DIR)/repair.odb: $(BUILD_DIR)/route.odb $(call stamp,repair)
 	@mkdir -p $(LOGS) && echo "stage repair"
@@ -242,7 +243,7 @@ SIGNOFF_OUT := build/signoff
 .PHONY: ci model-test unit-test function early fourstate latency
 
 # Every check runs, even after one has failed, and the last line counts them
-CI_CHECKS := model-test unit-test latency function eco-bench f150-bench flow-place check-floorplan-fail early fourstate
+CI_CHECKS := model-test unit-test latency function eco-bench f150-bench f150-unit-test flow-place check-floorplan-fail early fourstate
 ci:
 	@mkdir -p build; passed=0; failed=0; failures=""; \
 	for check in $(CI_CHECKS); do \

@@ -144,6 +144,23 @@ and 5,147 + s after the last beat), and each result comes 12 cycles later
 after its pair's last beat. The design plan gives the grade's pipeline and
 schedule (Engine and schedule, The 150 MHz grade).
 
+Area
+----
+
+The grade keeps the 133 MHz die, whose core (3,156.00 x 778.68 um) was sized
+from release 1.0's logic at 52% starting utilization. The grade's logic is
+larger. Release 1.1's RTL synthesized with the grade's settings gives
+496,772 um2 (run B0), 9,000 um2 less than release 1.0's 506,029 because
+optimization across module boundaries folds the crossbars' constants. The
+grade's changes add 68,900 um2 to that, most of it in the 850 flops and the
+adders that join the nibble products. At synthesis the grade has 39,618
+logic cells and 565,629 um2 (run A2), so with the SRAMs' 770,133 um2 it
+starts at 54.4% of the core. The
+drop-in footprint comes first, so the die is not resized. The grade's
+floorplan check uses a window of 52% to 56% in place of the 133 MHz one of
+50% to 54%, and the placement and final windows are unchanged (at most 70%
+and 75%). The outline that synthesis computes for a new die is not used.
+
 The RTL changes are ``f150/rtl.patch`` on release 1.1's sources, and the
 bench's two schedule constants for the CLEAR collision run are
 ``f150/bench.patch``. ``make f150-bench`` runs the sign-off command's bench at

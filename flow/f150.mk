@@ -1,6 +1,6 @@
 # Release 1.2: the 150 MHz grade, a full implementation of release 1.1's function with its own RTL changes
 
-.PHONY: f150-sources f150-bench
+.PHONY: f150-sources f150-bench f150-unit-test
 
 F150_DIR := $(CURDIR)/build/f150
 F150_SRC := $(F150_DIR)/src
@@ -14,7 +14,7 @@ $(F150_STAMPS)/%.sig: FORCE
 f150-sources: $(F150_SRC)/design.json
 
 # Release 1.1's sources with the grade's patches, in the build folder
-INPUTS_f150_sources = scripts/f150/sources.py $(INPUTS_eco1_sources) $(wildcard f150/*.patch)
+INPUTS_f150_sources = scripts/f150/sources.py $(INPUTS_eco1_sources) $(wildcard f150/*.patch f150/bench_runs.txt)
 RECIPE_f150_sources = sources period $(F150_PERIOD)
 $(F150_SRC)/design.json: $(call f150_stamp,f150_sources)
 	python3 scripts/f150/sources.py --period $(F150_PERIOD) --output $(F150_SRC)
@@ -23,17 +23,28 @@ $(F150_SRC)/design.json: $(call f150_stamp,f150_sources)
 f150-bench: f150-sources
 	signoff run $(F150_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/f150-bench
 
+# The lane and peak unit benches on the grade's RTL, whose lane output comes one edge later
+f150-unit-test: f150-sources
+	BUILD_DIR=$(F150_DIR)/unit/lane RTL_DIR=$(F150_SRC)/rtl LANE_LATENCY=6 bash tests/unit/lane/run.sh
+	BUILD_DIR=$(F150_DIR)/unit/peak RTL_DIR=$(F150_SRC)/rtl bash tests/unit/peak/run.sh
+
 # The grade's implementation: release 1.0's stages with the grade's sources, clock and synthesis
 # settings, and a post-route repair stage between routing and fill
 F150_THREADS ?= 6
 # Setup repair after the clock tree and at global route without the buffer move, which strung
 # chains of up to 40 buffers on side paths at this period (run A1)
 F150_SETUP_REPAIR_SEQUENCE := unbuffer,sizeup,swap,clone,split
+# Global-route capacity a tenth above release 1.0's on Metal3 and a twentieth above on Metal4 to
+# TopMetal1: in run A2 every overflowing cell (42 in all, at most 1 over a capacity of 20, 29 of them
+# on Metal5) stood on the vertical cut at x = 1836 um, which the lane's pipeline and the traffic
+# to the east banks cross together
+F150_GRT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.4 Metal4-TopMetal1 0.1
 F150_FLOW := $(F150_DIR)/flow
 F150_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(F150_FLOW) RTL_DIR=$(F150_SRC)/rtl \
   FUNC_SDC=$(CURDIR)/constraints/f150/rcor_func.sdc FLOW_CONFIG=flow/f150/config.mk \
   FLOW_CONFIG_FILES="flow/f150/config.mk flow/config.mk" STAGE_OVERRIDES=flow/f150 FINISH_FROM=repair \
   HANDOFF_REFERENCES=flow/f150/handoff_references.txt SETUP_REPAIR_SEQUENCE=$(F150_SETUP_REPAIR_SEQUENCE) \
+  GRT_LAYER_ADJUSTMENTS="$(F150_GRT_LAYER_ADJUSTMENTS)" \
   THREADS=$(F150_THREADS)
 
 .PHONY: f150-synth f150-place f150-route f150-flow

@@ -36,10 +36,15 @@ proc route_globally {args} {
 
 # Reserve routing resources
 # Metal2 carries the cell pins and crowding it slows detailed routing, so it keeps the most space.
+# An implementation may give its own layer and adjustment pairs in GRT_LAYER_ADJUSTMENTS.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
+if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
+  set layer_adjustments $::env(GRT_LAYER_ADJUSTMENTS)
+}
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Route
 pin_access

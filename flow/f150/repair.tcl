@@ -46,6 +46,9 @@ set pins_before [net_pins]
 set setup_margin 0.03
 set hold_margin 0.03
 reserve_routing
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 75
