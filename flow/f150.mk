@@ -26,7 +26,7 @@ f150-bench: f150-sources
 # The lane and peak unit benches on the grade's RTL, whose lane output comes one edge later
 f150-unit-test: f150-sources
 	BUILD_DIR=$(F150_DIR)/unit/lane RTL_DIR=$(F150_SRC)/rtl LANE_LATENCY=6 bash tests/unit/lane/run.sh
-	BUILD_DIR=$(F150_DIR)/unit/peak RTL_DIR=$(F150_SRC)/rtl bash tests/unit/peak/run.sh
+	BUILD_DIR=$(F150_DIR)/unit/peak RTL_DIR=$(F150_SRC)/rtl RESULT_CLEAR_RULE=1 bash tests/unit/peak/run.sh
 
 # The grade's implementation: release 1.0's stages with the grade's sources, clock and synthesis
 # settings, and a post-route repair stage between routing and fill

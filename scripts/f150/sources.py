@@ -47,8 +47,16 @@ def main():
         sys.exit("grade sources: design.json has no clk_core")
     design["flow"]["config"] = "flow/f150/config.mk"
     design["flow"]["sdc"] = ["constraints/f150/rcor_func.sdc"]
+
+    # Add the grade's bench runs after release 1.1's
+    runs = args.grade / "bench_runs.txt"
+    if runs.is_file():
+        for line in runs.read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                design["bench"]["plusargs"].append(line.strip())
     design_file.write_text(json.dumps(design, indent=2) + "\n")
-    print(f"grade sources: wrote {design_file} with clk_core at {args.period} ns")
+    print(f"grade sources: wrote {design_file} with clk_core at {args.period} ns and "
+          f"{len(design['bench']['plusargs'])} bench runs")
 
 
 if __name__ == "__main__":

@@ -1,9 +1,10 @@
 // Lane unit testbench
 
-module lane_tb;
+module lane_tb #(
+  parameter int Latency = 5
+);
 
   localparam int RandomVectors = 200000;
-  localparam int Latency = 5;
   localparam real Pi = 3.14159265358979323846;
 
   typedef struct {

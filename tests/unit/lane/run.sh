@@ -5,11 +5,12 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
 out=${BUILD_DIR:-$root/build/lane/unit}
+latency=${LANE_LATENCY:-5}
 mkdir -p "$out"
 
-# Build the testbench
-echo "lane: building in $out"
-if ! verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal --top-module lane_tb --Mdir "$out/obj" \
+# Build the testbench for the lane's latency in clk edges
+echo "lane: building in $out from $rtl, latency $latency"
+if ! verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal --top-module lane_tb -GLatency=$latency --Mdir "$out/obj" \
     "$rtl/rcor_twiddle.sv" "$rtl/rcor_lane.sv" "$root/tests/unit/lane/lane_tb.sv" > "$out/build.log" 2>&1; then
   tail -n 20 "$out/build.log"
   echo "lane: FAIL (build)"

@@ -2,7 +2,11 @@
 
 `timescale 1ns/1ps
 
-module result_tb;
+module result_tb #(
+  // 1 for the rule of releases 1.1 and 1.2: a CLEAR restarts SAT_COUNT, PAIRS and SATURATED from
+  // that cycle's saturations and load, while its framing events reach the counter a cycle later
+  parameter bit CLEAR_KEEPS_EVENTS = 1'b0
+);
 
   localparam real PERIOD_NS = 7.518;
 
@@ -148,7 +152,13 @@ module result_tb;
     end else if (res_ready) begin
       model_valid = 1'b0;
     end
-    if (clear) begin
+    if (clear && CLEAR_KEEPS_EVENTS) begin
+      model_saturations = int'(saturation_events);
+      model_frames = 0;
+      model_pairs = load ? 1 : 0;
+      model_framing = 1'b0;
+      model_saturated = saturation_events != 3'd0;
+    end else if (clear) begin
       model_saturations = 0;
       model_frames = 0;
       model_pairs = 0;

@@ -2,16 +2,24 @@
 # Unit tests of rcor_peak and rcor_result
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
-out=build/peak
+rtl=${RTL_DIR:-rtl}
+out=${BUILD_DIR:-build/peak}
+# 1 where rcor_result has the CLEAR rule of releases 1.1 and 1.2
+clear_rule=${RESULT_CLEAR_RULE:-0}
 mkdir -p "$out"
+echo "run: benches on $rtl, built in $out"
 failures=0
 
 # Build one bench: name, top, then sources
 build() {
   local name=$1 top=$2
   shift 2
+  local rule=()
+  if [ "$top" = result_tb ]; then
+    rule=(-GCLEAR_KEEPS_EVENTS=$clear_rule)
+  fi
   rm -rf "$out/$name"
-  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-TIMESCALEMOD --top-module "$top" \
+  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-TIMESCALEMOD --top-module "$top" "${rule[@]}" \
       -Mdir "$out/$name" -o "$top" "$@" > "$out/$name.build.log" 2>&1; then
     echo "run: $name does not build, see $out/$name.build.log"
     return 1
@@ -34,8 +42,8 @@ verdict() {
 }
 
 # Run the benches on the design
-build peak_sim peak_tb rtl/rcor_peak.sv tests/unit/peak/peak_tb.sv || failures=$((failures + 1))
-build result_sim result_tb rtl/rcor_result.sv tests/unit/peak/result_tb.sv || failures=$((failures + 1))
+build peak_sim peak_tb "$rtl/rcor_peak.sv" tests/unit/peak/peak_tb.sv || failures=$((failures + 1))
+build result_sim result_tb "$rtl/rcor_result.sv" tests/unit/peak/result_tb.sv || failures=$((failures + 1))
 for seed in 1 2 3; do
   if ! python3 tests/unit/peak/model_vectors.py "$out/model_vectors$seed.hex" $seed | sed 's/^/run: /'; then
     echo "run: model vectors for seed $seed not generated"
@@ -59,8 +67,8 @@ done
 
 # Run both benches on the Yosys reading of the RTL, mapped to generic gates
 for unit in peak result; do
-  if ! yosys -q -l "$out/${unit}_generic.log" -p "read_slang rtl/rcor_$unit.sv --top rcor_$unit; synth -top rcor_$unit -flatten; write_verilog -noattr $out/rcor_${unit}_generic.v" > /dev/null 2>&1; then
-    echo "run: Yosys fails on rtl/rcor_$unit.sv, see $out/${unit}_generic.log"
+  if ! yosys -q -l "$out/${unit}_generic.log" -p "read_slang $rtl/rcor_$unit.sv --top rcor_$unit; synth -top rcor_$unit -flatten; write_verilog -noattr $out/rcor_${unit}_generic.v" > /dev/null 2>&1; then
+    echo "run: Yosys fails on $rtl/rcor_$unit.sv, see $out/${unit}_generic.log"
     failures=$((failures + 1))
     continue
   fi
@@ -78,9 +86,9 @@ mutant() {
   local name=$1 file=$2 bench=$3 from=$4 to=$5
   local dir="$out/mutants/$name"
   mkdir -p "$dir"
-  FROM="$from" TO="$to" perl -0pe 's/\Q$ENV{FROM}\E/$ENV{TO}/g' "rtl/$file" > "$dir/$file"
-  if cmp -s "rtl/$file" "$dir/$file"; then
-    echo "run: mutant $name: pattern not found in rtl/$file"
+  FROM="$from" TO="$to" perl -0pe 's/\Q$ENV{FROM}\E/$ENV{TO}/g' "$rtl/$file" > "$dir/$file"
+  if cmp -s "$rtl/$file" "$dir/$file"; then
+    echo "run: mutant $name: pattern not found in $rtl/$file"
     failures=$((failures + 1))
     return
   fi
