@@ -190,3 +190,87 @@ groups and formatter writes (a model test enumerates every access); forward
 decimation in frequency and the bit-reversed-input inverse give 1,024 times
 the circular cross-correlation (a model test compares with floating point);
 the lane pipeline uses 11 of the 12 allowed edges (10 in the plan as first reviewed, one more for the two-stage multiply).
+
+150 MHz grade
+-------------
+
+The grade's change of the plan (the lane's extra stage, the formatter's
+valid select, the sequencer's abandon and the peak tracker's capture) was
+reviewed in the same way against the requirements, the plan, the interface
+and the grade's design note. The reading worked the cycle budget, pass
+latency, pass spacing and bank conflicts, the lane's clock gating, the CLEAR
+rule's edges, the formatter's STOP cases and the timing budgets through, by
+hand and in short simulations of the patched RTL (the latency probe with
+assertions, a comparison of the old and new formatters over 4,000,000 random
+cycles, and the unit benches).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 14 8
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - GR-01
+     - medium
+     - The grade's plan said everything else in the engine was unchanged,
+       but the lane gate's enable (edges 3 to 9) and the pass write's bank
+       flag (edge 8) move with the pipeline. Built as written, the gate
+       leaves the lane output valid stuck high at the end of pass 19 and the
+       flag misses the slice's write edge in the product pass, each caught
+       by an RTL assertion.
+     - The plan gives the grade's enable (edges 3 to 10) and flag (edge 9),
+       as the grade's RTL has them.
+     - grade bench (assertions on), ``make f150-latency``
+     - passed
+   * - GR-02
+     - medium
+     - The grade's logic does not fit the die at the 133 MHz block's
+       floorplan window: it starts at 54.4% of the core against 50% to
+       54%, and the note did not state its area.
+     - The design note derives the area and keeps the die for the drop-in
+       footprint. The grade's floorplan check has its own window of 52% to
+       56%.
+     - ``make f150-check-floorplan``
+     - see the release run
+   * - GR-03
+     - medium
+     - No bench run puts a STOP on the edge that takes a pair's first beat,
+       so a formatter that drops the same-cycle beat term abandons such a
+       pair and the bench does not see it.
+     - The grade's bench has the run ``+test=stop_first`` (beat 0 of the
+       measurement stream, of both, of the reference stream, and a STOP one
+       edge ahead). It fails on that mutant (20 errors).
+     - grade bench ``stop_first``
+     - passed
+   * - GR-04
+     - low
+     - The unit benches of the changed lane and peak tracker ran only on
+       release 1.0's RTL, and the lane bench had its latency fixed at 5.
+     - The lane bench takes its latency as a parameter, and
+       ``make f150-unit-test`` runs the lane (latency 6), peak tracker and
+       result register benches on the grade's RTL. The result bench models
+       the CLEAR rule of releases 1.1 and 1.2 there, which it had not been
+       given for release 1.1.
+     - ``make f150-unit-test``
+     - passed
+   * - GR-05
+     - low
+     - The interface and plan gave only the 133 MHz clock, eight core cycles
+       for the 60 ns reset and the crossing's window at 7.518 ns, and the
+       CLEAR rule named releases 1.0 and 1.1 only.
+     - The interface and plan give the grade's figures (150 MHz, nine
+       cycles, K5 at 26.7 to 33.3 ns after C1) and name release 1.2 with
+       the 1.1 rule.
+     - reading
+     - done
+
+The reading found the grade's cycle budget (9,463 cycles, with the product
+pass at edge 5,135 + s and its saturations counted at 5,147 + s), its pass
+latency of 12 in every pass, the pass spacing and bank conflicts with writes
+one edge later, the top-bit record, the peak capture change and the lane's
+arithmetic widths sound. It did not time the ``first`` inputs in the new
+formatter or look at X behaviour of an unknown stream valid.
