@@ -209,13 +209,21 @@ eco: $(BUILD_DIR)/eco.odb
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(call stamp,eco)
 	$(call run_stage,eco)
 
-# Post-route repair inside the chain, for an implementation that sets FINISH_FROM = repair
+# Post-route repair inside the chain, for an implementation that sets FINISH_FROM = repair2
+# Each round reads the last round's extracted wires, so the second mends what the first one's
+# routing moved (run A3: one scan input at -0.028 ns of hold after the first round).
 REPAIR_SCRIPT ?= flow/f150/repair.tcl
 RECIPE_repair = threads $(THREADS) adjustments $(GRT_LAYER_ADJUSTMENTS)
+RECIPE_repair2 = $(RECIPE_repair)
 INPUTS_repair = $(REPAIR_SCRIPT) $(ROUTE_FLOW_FILES)
+INPUTS_repair2 = $(INPUTS_repair)
 $(BUILD_DIR)/repair.odb: $(BUILD_DIR)/route.odb $(call stamp,repair)
 	@mkdir -p $(LOGS) && echo "stage repair"
-	$(OPENROAD) $(REPAIR_SCRIPT) 2>&1 | tee $(LOGS)/repair.log
+	REPAIR_FROM=route REPAIR_TO=repair $(OPENROAD) $(REPAIR_SCRIPT) 2>&1 | tee $(LOGS)/repair.log
+
+$(BUILD_DIR)/repair2.odb: $(BUILD_DIR)/repair.odb $(call stamp,repair2)
+	@mkdir -p $(LOGS) && echo "stage repair2"
+	REPAIR_FROM=repair REPAIR_TO=repair2 $(OPENROAD) $(REPAIR_SCRIPT) 2>&1 | tee $(LOGS)/repair2.log
 
 FINISH_FROM ?= route
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINISH_FROM).odb $(call stamp,finish)

@@ -42,7 +42,7 @@ F150_GRT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.4 Metal4-TopMetal1 0.1
 F150_FLOW := $(F150_DIR)/flow
 F150_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(F150_FLOW) RTL_DIR=$(F150_SRC)/rtl \
   FUNC_SDC=$(CURDIR)/constraints/f150/rcor_func.sdc FLOW_CONFIG=flow/f150/config.mk \
-  FLOW_CONFIG_FILES="flow/f150/config.mk flow/config.mk" STAGE_OVERRIDES=flow/f150 FINISH_FROM=repair \
+  FLOW_CONFIG_FILES="flow/f150/config.mk flow/config.mk" STAGE_OVERRIDES=flow/f150 FINISH_FROM=repair2 \
   HANDOFF_REFERENCES=flow/f150/handoff_references.txt SETUP_REPAIR_SEQUENCE=$(F150_SETUP_REPAIR_SEQUENCE) \
   GRT_LAYER_ADJUSTMENTS="$(F150_GRT_LAYER_ADJUSTMENTS)" \
   THREADS=$(F150_THREADS)

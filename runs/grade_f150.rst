@@ -82,3 +82,73 @@ stopped in global routing, and two fixes went into run A2:
 - The clock tree and global route stages leave the buffer move out of setup
   repair in the grade (``SETUP_REPAIR_SEQUENCE``, commit adba0bd), as
   detailed placement already does for every build.
+
+A2: squarers from a register, no buffer chains
+----------------------------------------------
+
+Run A2 (commit adba0bd, 39,618 cells and 565,629 um2 at synthesis) took the
+peak tracker's half select off the squarers and left the buffer move out of
+the setup repair after the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ns)
+     - TNS (ns)
+   * - global placement
+     - -0.08
+     - -0.11
+   * - detailed placement, after repair
+     - +0.04
+     - 0.00
+   * - clock tree, after repair
+     - +0.08
+     - 0.00
+
+Hold after the clock tree was +0.043 ns fast and +0.111 ns slow. Global
+routing then failed (GRT-0116) with a total overflow of 42 (29 on Metal5, 8
+on Metal3, 5 on Metal4) at a usage of 34%. Every overflowing cell, at most
+one track over a capacity of 20, stood on one vertical cut at x = 1,836 um,
+from y = 165 to 662 um, through the east lane's register columns where its
+pipeline and the traffic of the crossbar and peak tracker to the east banks
+cross. Spreading the cells would not change the number of nets on that cut,
+so the grade's global routing gets a tenth more capacity on Metal3
+(adjustment 0.4 against 0.5) and a twentieth more on Metal4 to TopMetal1
+(0.1 against 0.15) (commit 5eac878).
+
+A3: routed
+----------
+
+Run A3 continued A2's database from global routing with the new
+adjustments. Global routing ended with no overflow. The detailed router
+finished with no violation after two antenna rounds (35 diodes) in 29
+minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Hold, fast (ns)
+     - Hold, slow (ns)
+   * - global route, after three repair rounds
+     - -0.396
+     - +0.051
+     - +0.144
+   * - detailed route, extracted
+     - +0.025
+     - +0.009
+     - +0.140
+   * - post-route repair, extracted again
+     - +0.034
+     - -0.028
+     - +0.141
+
+The global-route estimate read 0.42 ns worse than the extracted wires, as in
+release 1.0's flow. The post-route repair added 16 cells, resized 4 and
+routed 40 nets again, and found one hold endpoint below its margin
+(``u_peak/capture_data_q[114]``, +0.009 ns), which it buffered. Its new
+wires then left another scan input, ``u_peak/segment_coordinate_q[3]/SCD``,
+at -0.028 ns of fast hold. The repair therefore runs in two rounds, each
+on the wires the round before it extracted (commit after 8e9ea44).

@@ -1,4 +1,5 @@
-# Post-route repair on the extracted wires
+# Post-route repair on the extracted wires, one round a session
+# REPAIR_FROM names the stage whose database and parasitics are read, and REPAIR_TO the stage written.
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/eco1/common.tcl
@@ -10,10 +11,12 @@ file mkdir $reports
 # The port budgets refer to the register nearest the mean clock arrival, so the SDC must see the
 # extracted clock tree to place them as sign-off does.
 read_views
-read_db $::env(BUILD_DIR)/route.odb
+set from $::env(REPAIR_FROM)
+set to $::env(REPAIR_TO)
+read_db $::env(BUILD_DIR)/$from.odb
 set block [ord::get_db_block]
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(BUILD_DIR)/route_$corner.spef
+  read_spef -corner $corner $::env(BUILD_DIR)/${from}_$corner.spef
 }
 utl::teeStringBegin
 read_sdc $::env(FUNC_SDC)
@@ -23,14 +26,14 @@ if {[regexp {\[WARNING STA-[0-9]+\][^\n]*not found} $messages unmatched]} {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(BUILD_DIR)/route_$corner.spef
+  read_spef -corner $corner $::env(BUILD_DIR)/${from}_$corner.spef
 }
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}
 set_repair_targets
 set setup_before [slack_ns slow max]
 set hold_fast_before [slack_ns fast min]
 set hold_slow_before [slack_ns slow min]
-puts "repair: before, slow setup $setup_before ns, fast hold $hold_fast_before ns, slow hold $hold_slow_before ns"
+puts "$to: before, slow setup $setup_before ns, fast hold $hold_fast_before ns, slow hold $hold_slow_before ns"
 
 # Record the cells and pins ahead of the repair
 remove_fillers
@@ -90,7 +93,7 @@ foreach inst [$block getInsts] {
   }
 }
 set removed [expr {[dict size $placed] + $added - [llength [$block getInsts]]}]
-puts "repair: $added cells added, $removed removed, $resized resized, $moved moved"
+puts "$to: $added cells added, $removed removed, $resized resized, $moved moved"
 
 # Route the changed nets again
 set pins_after [net_pins]
@@ -105,11 +108,11 @@ dict for {name terms} $pins_after {
   }
   incr rerouted
 }
-puts "repair: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $reports/repair_congestion.rpt
+puts "$to: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $reports/${to}_congestion.rpt
 set violations 0
 if {$rerouted > 0} {
-  set violations [route_in_detail "post-route repair"]
+  set violations [route_in_detail "post-route repair ($to)"]
 }
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
@@ -118,16 +121,16 @@ while {[check_antennas] && $antenna_rounds < 3} {
   incr antenna_rounds
   set violations [route_in_detail "antenna repair $antenna_rounds"]
 }
-check_antennas -report_file $reports/repair_antennas.txt
+check_antennas -report_file $reports/${to}_antennas.txt
 set antenna_nets [ant::antenna_violation_count]
 global_connect
-save_stage repair
+save_stage $to
 
 # Report on the new wires
-extract_routed repair
+extract_routed $to
 report_worst_slack -max
 report_worst_slack -min
-write_summary repair [list \
+write_summary $to [list \
   setup_wns_slow_before_ns $setup_before \
   hold_worst_fast_before_ns $hold_fast_before \
   hold_worst_slow_before_ns $hold_slow_before \
