@@ -151,4 +151,4 @@ routed 40 nets again, and found one hold endpoint below its margin
 (``u_peak/capture_data_q[114]``, +0.009 ns), which it buffered. Its new
 wires then left another scan input, ``u_peak/segment_coordinate_q[3]/SCD``,
 at -0.028 ns of fast hold. The repair therefore runs in two rounds, each
-on the wires the round before it extracted (commit after 8e9ea44).
+on the wires the round before it extracted (commit 2525089).
