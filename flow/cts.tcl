@@ -236,7 +236,7 @@ set clock_buffers [clock_buffer_count]
 # An implementation may leave out moves of the setup repair in SETUP_REPAIR_SEQUENCE. At 6.666 ns the
 # buffer move strung chains of up to 40 buffers on side paths here (the 150 MHz grade's first run).
 set setup_sequence unbuffer,sizeup,swap,buffer,clone,split
-if {[info exists ::env(SETUP_REPAIR_SEQUENCE)]} {
+if {[info exists ::env(SETUP_REPAIR_SEQUENCE)] && $::env(SETUP_REPAIR_SEQUENCE) ne ""} {
   set setup_sequence $::env(SETUP_REPAIR_SEQUENCE)
 }
 estimate_parasitics -placement

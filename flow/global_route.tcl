@@ -38,7 +38,7 @@ proc route_globally {args} {
 # Metal2 carries the cell pins and crowding it slows detailed routing, so it keeps the most space.
 # An implementation may give its own layer and adjustment pairs in GRT_LAYER_ADJUSTMENTS.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
-if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
+if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)] && $::env(GRT_LAYER_ADJUSTMENTS) ne ""} {
   set layer_adjustments $::env(GRT_LAYER_ADJUSTMENTS)
 }
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
@@ -68,7 +68,7 @@ set hold_buffers 0
 set memory_hold_buffers 0
 set cells_before [llength [$block getInsts]]
 set setup_sequence unbuffer,sizeup,swap,buffer,clone,split
-if {[info exists ::env(SETUP_REPAIR_SEQUENCE)]} {
+if {[info exists ::env(SETUP_REPAIR_SEQUENCE)] && $::env(SETUP_REPAIR_SEQUENCE) ne ""} {
   set setup_sequence $::env(SETUP_REPAIR_SEQUENCE)
 }
 estimate_parasitics -global_routing
