@@ -146,8 +146,15 @@ set port_pins {}
 foreach path_end [find_timing_paths -path_delay max -from [all_inputs] -scenes slow -group_path_count 100000] {
   lappend port_pins [[$path_end path] pin]
 }
+# A path's pins run back through the launching register into the clock tree, so its register is
+# the one whose clock pin the path passes (the last pin is the clock port).
 foreach path_end [find_timing_paths -path_delay max -to [all_outputs] -scenes slow -group_path_count 100000] {
-  lappend port_pins [lindex [[$path_end path] pins] end]
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin is_register_clock]} {
+      lappend port_pins $pin
+      break
+    }
+  }
 }
 foreach pin $port_pins {
   if {![$pin is_top_level_port]} {
