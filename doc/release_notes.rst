@@ -2,7 +2,8 @@ Cavite-RCOR release notes
 =========================
 
 Cavite-RCOR (``rcor``) is the two-dimensional Rayleigh correlator of an OFDR
-strain interrogator, built as one flat hard block in IHP SG13G2 for 133 MHz.
+strain interrogator, built as one flat hard block in IHP SG13G2 for 133 MHz, and in a 150 MHz
+grade (release 1.2).
 For each pair of tiles, one from the measurement scan and one from the stored
 reference, each 64 spectral bins by 16 fiber segments of complex Q1.15
 samples, it takes both 2D FFTs, multiplies the measurement spectrum by the
@@ -23,6 +24,12 @@ repository keeps no tags.
      - Release run
      - Sign-off configuration
      - Change
+   * - 1.2
+     - RELEASE_COMMIT
+     - S12
+     - ``signoff/rcor_f150.toml``
+     - a 150 MHz grade of release 1.1's function, a drop-in replacement on
+       the same die and pins, built anew from synthesis
    * - 1.1
      - df00da7
      - S11
@@ -34,6 +41,78 @@ repository keeps no tags.
      - S10
      - ``signoff/rcor.toml``
      - first release
+
+Release 1.2
+-----------
+
+Release 1.2 is the 150 MHz grade of the block: clk_core runs at 6.666 ns,
+and everything else that the specification gives is unchanged. It has
+release 1.1's function, bit for bit against the model, with the same ports
+and registers, and it sits on the same die (3,175.20 x 793.80 um) with the
+same pins in the same places and order, so a chip can take either grade in
+the same slot. Its limits are ``signoff/rcor_f150.limits.toml``, the same as
+release 1.0's but for clk_core's period, and its configuration
+``signoff/rcor_f150.toml`` freezes release 1.1's ports, pins, pin order and
+outline. The design note (Cavite-RCOR 150 MHz grade) gives release 1.1's
+timing at 6.666 ns, the grade's budget and each fix.
+
+What changes at the ports
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The lanes form each 16 x 16 product from four nibble products over one more
+cycle, so the pass latency is 12 cycles, the limit, against 11. Each pass
+takes one cycle more, so a pair takes 9,438 cycles from its first beat to its
+result in the bench's workload run (9,426 in release 1.1), against the limit
+of 9,800. The product pass loads the read address of step ``s`` on edge
+5,135 + ``s`` after the last beat, and SAT_COUNT takes that step's
+saturations on edge 5,147 + ``s`` (5,134 + ``s`` and 5,145 + ``s`` in
+releases 1.0 and 1.1), which moves the CLEAR collision run's edges with them.
+Nothing else moves: the readies still rise 19 cycles before ``res_valid``,
+and the register port, its crossing and the scan ports are as in release
+1.1.
+
+How it is made
+^^^^^^^^^^^^^^
+
+The grade's RTL is release 1.1's with ``f150/rtl.patch`` (lane, sequencer,
+formatter, peak tracker), built by ``make f150-sources`` into
+``build/f150/src``. Its flow (``make f150-flow``) is release 1.0's stages at
+6 threads with these settings of its own:
+
+* synthesis at 6.666 ns with Yosys's optimization across module boundaries,
+  which leaves no gate with a tied input (``make f150-tied-gates``; release
+  1.0's netlist has 39, on which ``make f150-tied-gates-fail`` shows the
+  check failing), so nothing needs the constant buffering of release 1.0's
+  global route stage;
+* release 1.1's pins, copied from ``flow/f150/pins.txt`` in its own global
+  placement;
+* setup repair after the clock tree and at global route without the buffer
+  move, which strung chains of up to 40 buffers at this period;
+* a tenth more global-route capacity on Metal3 and a twentieth more on Metal4
+  to TopMetal1, for one congested cut through the east lane;
+* a post-route repair in two rounds inside the chain to ``final.odb``, each
+  on the wires that the round before extracted (``flow/f150/repair.tcl``).
+
+The grade's runs are recorded in Runs of the 150 MHz grade
+(``runs/grade_f150.rst``). The grade's bench adds ``+test=stop_first``, and
+the unit benches of the lane, peak tracker and result register run on its
+RTL (``make f150-unit-test``).
+
+RELEASE_RUN_TEXT
+
+Known limits and open items of release 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* The grade's mutant draw leaves five survivors: 3 (a lane valid stuck at 1
+  in the sequencer), 97, 99, 106 and 109. They are the same mutations as
+  release 1.0's survivors 3, 97, 99, 107 and 110, but the proofs in
+  ``tests/formal`` were made on release 1.0's RTL and were not run on the
+  grade's, and mutant 3's argument counts the lane's stages, which the grade
+  changes.
+* The nibble products' and joins' carry chains are mapped by ABC as ripple
+  adders. The grade meets its period with them, but they set its slack.
+* The grade starts at 54.4% utilization on the 133 MHz die, so its floorplan
+  check has its own window (52% to 56%).
 
 Release 1.1
 -----------

@@ -152,3 +152,52 @@ routed 40 nets again, and found one hold endpoint below its margin
 wires then left another scan input, ``u_peak/segment_coordinate_q[3]/SCD``,
 at -0.028 ns of fast hold. The repair therefore runs in two rounds, each
 on the wires the round before it extracted (commit 2525089).
+
+A4: two repair rounds, and its sign-off
+---------------------------------------
+
+Run A4 (commit 58623c0) repeated A3's repair as two rounds. The first round
+was A3's. The second read the first round's extracted wires, found the scan
+input at -0.028 ns, added 4 cells, resized 6 and routed 11 nets again, with
+one antenna round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Hold, fast (ns)
+     - Hold, slow (ns)
+   * - first repair round
+     - +0.034
+     - -0.028
+     - +0.141
+   * - second repair round, and the final report
+     - +0.034
+     - +0.031
+     - +0.141
+
+``signoff run signoff/rcor_f150.toml`` on A4's database, without
+``--record`` and before the hand-off views were committed, passed 28 checks,
+DRC (2,047 s), LVS, IR drop, electrical, slack, equivalence, gate simulation,
+coverage and mutants among them. Its figures were setup +0.0335 ns, hold
++0.0312 ns, 94.1 mW on the workload at the typical corner and 839,460 um2 of
+cells. It failed frozen (release 1.1's database had been removed from the
+build folder at the time; the frozen check alone, run against a copy of
+release 1.1's ``rcor.odb``, passed all 4 items), rebuilt and record (no views
+or rows yet), and clocks:
+
+.. code-block:: text
+
+   fail port_skew/func/slow_1p08V_125C/clk_core: 0.769 ns (at most 0.5),
+     u_peak/g_slot[1].imaginary_high_square_q[12]$_DFF_P_/CLK at 3.146, mean 2.377;
+     2 of 188 port registers over
+
+That register and ``u_peak/g_slot[1].real_high_square_q[12]`` end scan chains
+1 and 0, so they launch the paths to ``scan_out``, and the clock tree stage
+had given them useful skew. The stage keeps port registers out of the skew,
+but it took each output path's last pin as its register, and with the tree
+built that pin is the clock port, so no output-port register was ever found.
+Release 1.0 passed only because none of its output-port registers was a
+candidate. The stage now takes the register whose clock pin the path passes
+(commit 3d854ed), and run A5 repeats the grade from the clock tree.

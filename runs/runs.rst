@@ -242,3 +242,58 @@ does not produce.
      - 0
      - 730,439 and 730,739 routed
      - `Release 1.1 ECO runs <eco1.rst>`_ (releases 1.0 and 1.1)
+   * - B0
+     - c892a34 (release 1.1's RTL, grade settings)
+     - clock tree
+     - 35,945
+     - -0.34
+     - -1.50
+     - \-
+     - \-
+     - \-
+     - 496,772 at synthesis
+     - `Runs of the 150 MHz grade <grade_f150.rst>`_
+   * - A1
+     - d2e3f6f
+     - clock tree
+     - 39,720
+     - -0.41
+     - -5.17
+     - +0.042 (fast)
+     - \-
+     - \-
+     - 566,714 at synthesis
+     - `Runs of the 150 MHz grade <grade_f150.rst>`_
+   * - A2
+     - adba0bd
+     - global route (failed, overflow 42)
+     - 39,618
+     - +0.08 after the tree
+     - 0.00
+     - +0.043 (fast)
+     - 42
+     - \-
+     - 565,629 at synthesis, 831,687 after the tree
+     - `Runs of the 150 MHz grade <grade_f150.rst>`_
+   * - A3
+     - 5eac878, on A2's database from global routing
+     - post-route repair
+     - 39,618
+     - +0.034
+     - 0.00
+     - -0.028 (fast)
+     - 0
+     - 0
+     - 839,400 routed
+     - `Runs of the 150 MHz grade <grade_f150.rst>`_
+   * - A4
+     - 58623c0, from A3's routed database
+     - GDS, sign-off without record
+     - 39,618
+     - +0.034
+     - 0.00
+     - +0.031 (fast)
+     - 0
+     - 0
+     - 839,459 routed
+     - `Runs of the 150 MHz grade <grade_f150.rst>`_

@@ -1,13 +1,15 @@
 # Cavite-RCOR
 
 Cavite-RCOR is the two-dimensional Rayleigh correlator of an OFDR strain
-interrogator, in IHP SG13G2 at 133 MHz. For each pair of tiles (64 spectral
+interrogator, in IHP SG13G2 at 133 MHz, with a 150 MHz grade that drops into
+the same slot. For each pair of tiles (64 spectral
 bins by 16 fiber segments of complex Q1.15 samples, one from the measurement
 scan and one from the stored reference) it takes both 2D FFTs, multiplies the
 measurement spectrum by the conjugate of the reference spectrum, transforms
 the product back and reports the correlation peak, with 8 fractional bits on
 each axis, as one 64-bit result word. The block is one flat level, `rcor`,
-with 37,180 logic cells and eight 256x32 two-port SRAMs.
+with 37,180 logic cells (39,618 in the 150 MHz grade) and eight 256x32
+two-port SRAMs.
 
 ![Routed rcor: the eight SRAMs in two rows along the long edges, the engine between them](runs/layout.png)
 
@@ -19,6 +21,7 @@ the repository keeps no tags.
 
 | Release | Commit | Release run | Configuration | Change |
 |---|---|---|---|---|
+| 1.2 | RELEASE_COMMIT | S12 | `signoff/rcor_f150.toml` | a 150 MHz grade of release 1.1's function on the same die and pins, built anew from synthesis |
 | 1.1 | df00da7 | S11 | `signoff/rcor_eco1.toml` | a CLEAR restarts SAT_COUNT, FRAME_COUNT, PAIRS and the sticky flags from the events of its own core cycle; an ECO on 1.0's routed database |
 | 1.0 | 6a9d2af | S10 | `signoff/rcor.toml` | first release |
 
@@ -115,10 +118,13 @@ sign-off and which the project needs.
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of every landing, ending with a line `N passed, N failed`; `.ci/run` calls it |
-| `make signoff` | rebuilds release 1.0 and the release 1.1 ECO from a clean checkout to GDS and both sets of hand-off views, runs both sign-off configurations with `--record`, writes the hand-off guides from their reports, and runs the project's own scripts on both databases |
-| `make signoff-release` | both configurations with `--release` over the build that `make signoff` left |
+| `make signoff` | rebuilds release 1.0, the release 1.1 ECO and the 150 MHz grade from a clean checkout to GDS with their hand-off views, runs the three sign-off configurations with `--record`, writes the hand-off guides from their reports, and runs the project's own scripts on the three databases |
+| `make signoff-release` | the three configurations with `--release` over the build that `make signoff` left |
 | `make eco-flow`, `make eco-handoff` | the release 1.1 ECO from release 1.0's final database to GDS, and its hand-off views |
 | `make eco-bench` | `signoff run signoff/rcor_eco1.toml --only lock,design,bench` on the patched sources |
+| `make f150-flow`, `make f150-handoff` | the 150 MHz grade from its sources to GDS at 6 threads, and its hand-off views |
+| `make f150-bench`, `make f150-unit-test` | the grade's bench (`signoff run signoff/rcor_f150.toml --only lock,design,bench`) and its unit benches |
+| `make f150-tied-gates`, `make f150-tied-gates-fail` | the check for gates with tied inputs on the grade's netlist, and on release 1.0's, where it must fail |
 | `make flow-place`, `make flow-route` | the flow through placement, and through GDS |
 | `make handoff`, `make handoff-commit` | the hand-off views from the routed build, and their copy into `handoff/` |
 | `make handoff-references` | picks the register of each clock that the hand-off SDC refers its port budgets to |
@@ -130,7 +136,9 @@ sign-off and which the project needs.
 `make ci` runs the model tests, the unit benches of the lane, crossing and
 peak tracker, the pass-latency probe, `signoff run --only
 lock,design,bench,coverage,mutants`, the release 1.1 bench
-(`signoff run signoff/rcor_eco1.toml --only lock,design,bench`), the flow through detailed placement and
+(`signoff run signoff/rcor_eco1.toml --only lock,design,bench`), the 150 MHz
+grade's bench (`signoff run signoff/rcor_f150.toml --only lock,design,bench`)
+and its unit benches, the flow through detailed placement and
 scan stitching (it fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), the floorplan,
 slice and scan check with its spoiled-database demonstration, `signoff run
@@ -143,21 +151,24 @@ Each flow stage depends on a signature of its inputs' content and settings
 nothing, and a changed stage script reruns that stage and those after it.
 `THREADS` (8 by default) is part of every signature, because the results
 repeat exactly only at a fixed thread count. At 8 threads, three clean
-builds (S08, S09, S10) gave the same routed database byte for byte.
+builds (S08, S09, S10) gave the same routed database byte for byte. The
+150 MHz grade is pinned at 6 threads (`F150_THREADS`), so that it runs beside
+release 1.0's flow on 14 of the machine's 15 cores.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | plan (the specification, floorplan and clocking), interface, design review, integration notes, release notes |
+| `doc/` | plan (the specification, floorplan and clocking), interface, design review, integration notes, release notes, the 150 MHz grade's design note |
 | `eco/` | release 1.1's change as patches to the frozen sources, its register list and fault, and its guide |
+| `f150/` | the 150 MHz grade's RTL and bench patches on release 1.1's sources, and its extra bench run |
 | `model/` | bit-exact reference model, its tests, the vector generator |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level bench and its survivor notes |
 | `tests/` | vector sets (`cases/`), unit benches, four-state, scan and latency benches |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | synthesis settings and the project's Tcl stages; `flow/eco1/` the release 1.1 ECO stages |
+| `constraints/` | SDC for the `func` and `shift` modes; `constraints/f150/` the grade's functional SDC |
+| `flow/` | synthesis settings and the project's Tcl stages; `flow/eco1/` the release 1.1 ECO stages; `flow/f150/` the grade's settings, pins, global placement and repair stage |
 | `scripts/` | checks, reports and pictures |
-| `signoff/` | sign-off configurations of both releases, the specification's limits, pending items |
-| `handoff/` | generated hand-off views of release 1.0, and of release 1.1 in `handoff/1.1`, each with its manifest and guide |
+| `signoff/` | sign-off configurations of the three releases, the specification's limits of both grades, pending items |
+| `handoff/` | generated hand-off views of release 1.0, of release 1.1 in `handoff/1.1` and of release 1.2 in `handoff/1.2`, each with its manifest and guide |
 | `runs/` | run table and records, the sign-off figures (`signoff.csv`) |
