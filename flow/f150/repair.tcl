@@ -25,6 +25,12 @@ if {[regexp {\[WARNING STA-[0-9]+\][^\n]*not found} $messages unmatched]} {
   error "the SDC names an object that does not exist: $unmatched"
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Estimate from placement, then read the extracted wires over the estimate
+# The repair then times each net that it changes by its placement, where without an estimate it
+# took wire load models (EST-0027), and its fixes did not hold once routed (run A5: -0.190 ns before
+# the first round, -0.200 and -0.161 ns after each).
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD_DIR)/${from}_$corner.spef
 }
@@ -44,9 +50,9 @@ foreach inst [$block getInsts] {
 set pins_before [net_pins]
 
 # Repair setup, then hold, on the extracted wires
-# Setup is repaired to a margin over zero, since the routed wires of the changed nets differ a little
-# from their estimate. Hold keeps the flow's margin.
-set setup_margin 0.03
+# Setup is repaired to a margin over zero, since the routed wires of the changed nets read slower
+# than their placement estimate. Hold keeps the flow's margin.
+set setup_margin 0.1
 set hold_margin 0.03
 reserve_routing
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
