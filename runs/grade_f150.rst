@@ -201,3 +201,43 @@ built that pin is the clock port, so no output-port register was ever found.
 Release 1.0 passed only because none of its output-port registers was a
 candidate. The stage now takes the register whose clock pin the path passes
 (commit 3d854ed), and run A5 repeats the grade from the clock tree.
+
+A5: no skew on output-port registers
+------------------------------------
+
+Run A5 (commit 3d854ed) repeated the grade from the clock tree with the
+output-port registers kept out of the useful skew (371 registers skewed
+against 373). After the tree the figures were A4's (+0.084 ns), but the
+layout that followed was slower: global routing read -0.593 ns (TNS
+-12.09 ns, against -0.396 and -1.01 ns in A3), and the extracted route
+-0.190 ns with -0.035 ns of fast hold. The worst paths were again the lanes'
+byte joins (``half_ii_high_q``, ``half_ir_high_q``), whose 20-bit carry
+chains ABC maps as ripple adders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold, fast (ns)
+   * - detailed route, extracted
+     - -0.190
+     - -0.612
+     - -0.035
+   * - first repair round, extracted again
+     - -0.200
+     - -0.294
+     - +0.031
+   * - second repair round, extracted again
+     - -0.161
+     - -0.207
+     - +0.031
+
+Each round repaired its failing endpoints to its margin (+0.030 and +0.046 ns
+by its own estimate), and the routed wires then took that back. The repair
+session had no parasitic estimate of its own, so it timed every net that it
+changed with wire load models (EST-0027). The repair now estimates from
+placement before it reads the extracted wires, so that a changed net is
+timed by its placement, and repairs setup to 0.1 ns (commit 1bf4e32). Run
+A6 repeats both rounds from A5's routed database.
