@@ -241,3 +241,51 @@ changed with wire load models (EST-0027). The repair now estimates from
 placement before it reads the extracted wires, so that a changed net is
 timed by its placement, and repairs setup to 0.1 ns (commit 1bf4e32). Run
 A6 repeats both rounds from A5's routed database.
+
+A6: the repair timed by placement
+---------------------------------
+
+Run A6 (commit 1bf4e32) repeated the repair from A5's routed database, with
+each changed net timed by its placement estimate and a setup margin of
+0.1 ns. The first round saw no wire load model any more, repaired its 13
+failing endpoints to +0.102 ns by its estimate (30 cells added, 8 resized, 82
+nets routed again), and read -0.237 ns (TNS -0.389 ns) once extracted. The
+second round stopped in setup repair with RSZ-0074 (no tree from the global
+routes for a net of ``g_lane[1].u_lane``), since the round works from the
+global routes that the first round's incremental routing left.
+
+The worst endpoint, ``g_lane[1].u_lane/half_ii_high_q[23]``, is a byte join
+of the lane's edge 7: 31 gates, most of them a ripple carry chain of the
+20-bit add, and a last gate driving 82 fF to the register, which the slice
+stage fixes in the lane's column for that stage. Its fixes by the repair did
+not survive routing in either run.
+
+What limits the grade
+^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Failing sign-off item
+   * - A4
+     - +0.034
+     - +0.031
+     - clocks: port skew 0.769 ns on two scan chain ends given useful skew
+   * - A5
+     - -0.161
+     - +0.031
+     - (not signed off) setup on the lanes' byte joins
+   * - A6
+     - -0.237 after its first round
+     - +0.031
+     - (not signed off) setup on the lanes' byte joins; second round stopped
+
+The lanes' byte and product joins carry the grade's slack: they met the
+period by 0.03 ns in A4 and missed it by 0.16 to 0.24 ns after a change of
+the clock tree's skew that does not touch them (A5, A6). The flow alone does
+not hold such a margin, so the next step is in the RTL: a shorter carry chain
+at edge 7 (the join's add split, or carried into edge 8 in carry-save form),
+and the repair stage given the global routes afresh in each round.
