@@ -166,3 +166,15 @@ bench's two schedule constants for the CLEAR collision run are
 ``f150/bench.patch``. ``make f150-bench`` runs the sign-off command's bench at
 6.666 ns on the patched sources. Without the bench patch its CLEAR run fails
 (SAT_COUNT expected 1, seen 3), so that run sees the moved edge.
+
+Results so far
+--------------
+
+With these changes the grade's placement reached -0.08 ns at global
+placement and +0.04 ns after detailed placement, with ideal clocks (run A2),
+against the goal of 0.33 ns. Routed, run A4 met setup by 0.034 ns and hold
+by 0.031 ns, and failed only the port skew of two scan chain ends. After
+the fix of that cause in the clock tree stage, runs A5 and A6 missed setup by
+0.16 to 0.24 ns on the lanes' byte joins at edge 7, so those joins carry the
+grade's margin and are where the next change belongs. The runs are recorded
+in Runs of the 150 MHz grade.

@@ -24,9 +24,9 @@ repository keeps no tags.
      - Release run
      - Sign-off configuration
      - Change
-   * - 1.2
-     - RELEASE_COMMIT
-     - S12
+   * - 1.2 (not released)
+     - none yet
+     - none yet
      - ``signoff/rcor_f150.toml``
      - a 150 MHz grade of release 1.1's function, a drop-in replacement on
        the same die and pins, built anew from synthesis
@@ -42,10 +42,11 @@ repository keeps no tags.
      - ``signoff/rcor.toml``
      - first release
 
-Release 1.2
------------
+Release 1.2, in progress
+------------------------
 
-Release 1.2 is the 150 MHz grade of the block: clk_core runs at 6.666 ns,
+Release 1.2 will be the 150 MHz grade of the block. It is not released yet,
+because no build of it is signed off. In it clk_core runs at 6.666 ns,
 and everything else that the specification gives is unchanged. It has
 release 1.1's function, bit for bit against the model, with the same ports
 and registers, and it sits on the same die (3,175.20 x 793.80 um) with the
@@ -98,14 +99,30 @@ The grade's runs are recorded in Runs of the 150 MHz grade
 the unit benches of the lane, peak tracker and result register run on its
 RTL (``make f150-unit-test``).
 
-RELEASE_RUN_TEXT
+Where the grade stands
+^^^^^^^^^^^^^^^^^^^^^^
 
-Known limits and open items of release 1.2
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+The grade's best layout, run A4, met setup (+0.034 ns at the slow corner)
+and hold (+0.031 ns at the fast corner). ``signoff run
+signoff/rcor_f150.toml`` on it passed 28 checks, DRC, LVS, IR drop (0.18%),
+gate simulation, equivalence, coverage (99.78% of lines, 99.71% of branches)
+and mutants (29 of 30, 16 of 20) among them, at 94.1 mW on the workload. It
+failed port skew (0.769 ns against 0.5 ns), because the clock tree stage had
+given useful skew to two scan chain ends, which launch the paths to
+``scan_out``. The stage's search for such registers never found an
+output-port register, for every build; release 1.0 passed only because none
+of its output-port registers was a candidate. With that fixed, runs A5 and
+A6 miss setup by 0.16 to 0.24 ns on the lanes' byte joins, which carry the
+grade's slack. These items stand in ``signoff/pending``, and the runs, their
+figures and the next step are in Runs of the 150 MHz grade.
 
-* The grade's mutant draw leaves five survivors: 3 (a lane valid stuck at 1
-  in the sequencer), 97, 99, 106 and 109. They are the same mutations as
-  release 1.0's survivors 3, 97, 99, 107 and 110, but the proofs in
+Known limits and open items of the grade
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* The grade's mutant draws leave mutant 3 (a lane valid stuck at 1 in the
+  sequencer) of 30 over all modules, and 97, 99, 106 and 109 of 20 in
+  control logic. They are the mutations of release 1.0's survivors 3, 97,
+  99, 107 and 110, but the proofs in
   ``tests/formal`` were made on release 1.0's RTL and were not run on the
   grade's, and mutant 3's argument counts the lane's stages, which the grade
   changes.

@@ -16,12 +16,13 @@ two-port SRAMs.
 Routed layout of release 1.1 (run S11), drawn from its GDS by
 `scripts/layout_png.py`.
 
-**Signed off, releases 1.0 and 1.1.** Each release is named by its commit;
-the repository keeps no tags.
+**Signed off, releases 1.0 and 1.1. Not signed off, the 150 MHz grade
+(release 1.2 when it is).** Each release is named by its commit; the
+repository keeps no tags.
 
 | Release | Commit | Release run | Configuration | Change |
 |---|---|---|---|---|
-| 1.2 | RELEASE_COMMIT | S12 | `signoff/rcor_f150.toml` | a 150 MHz grade of release 1.1's function on the same die and pins, built anew from synthesis |
+| 1.2 (open) | none yet | none yet | `signoff/rcor_f150.toml` | a 150 MHz grade of release 1.1's function on the same die and pins, built anew from synthesis |
 | 1.1 | df00da7 | S11 | `signoff/rcor_eco1.toml` | a CLEAR restarts SAT_COUNT, FRAME_COUNT, PAIRS and the sticky flags from the events of its own core cycle; an ECO on 1.0's routed database |
 | 1.0 | 6a9d2af | S10 | `signoff/rcor.toml` | first release |
 
@@ -39,8 +40,20 @@ at b47b813. The final `make signoff` at df00da7 ended with
 record) and `SIGNOFF PASS rcor_eco1: 32 passed` (not applicable: levels, and
 record, which both runs write), and the slice
 check, measures, pass latency, four-state and scan shift simulations passed
-on both databases. `make signoff-release` over the same build then gave `SIGNOFF PASS rcor: 31 passed` (not applicable: frozen, levels, faults) and `SIGNOFF PASS rcor_eco1: 33 passed` (not applicable: levels), each with its record check passing 16 of 16 figures against `runs/signoff.csv` and its rebuilt check finding the committed views equal to the built ones, so nothing is open. `signoff/pending` is empty. The figures
-below are S11's, and this README is current at the commit that records S11.
+on both databases. `make signoff-release` over the same build then gave `SIGNOFF PASS rcor: 31 passed` (not applicable: frozen, levels, faults) and `SIGNOFF PASS rcor_eco1: 33 passed` (not applicable: levels), each with its record check passing 16 of 16 figures against `runs/signoff.csv` and its rebuilt check finding the committed views equal to the built ones, so nothing of releases 1.0 and 1.1 is open. The figures of
+releases 1.0 and 1.1 below are S11's.
+
+The 150 MHz grade (`signoff/rcor_f150.toml`, clk_core at 6.666 ns) is built
+and run through sign-off, but not signed off: its best layout, run A4, met
+setup (+0.034 ns) and hold (+0.031 ns) and failed port skew on two scan chain
+ends that the clock tree stage had given useful skew, and the runs after that
+stage's fix (A5, A6) miss setup by 0.16 to 0.24 ns on the lanes' byte joins.
+Its misses stand in `signoff/pending`. Since this change, `make signoff`
+builds the grade beside releases 1.0 and 1.1; a development rebuild of release
+1.0 with the changed stage scripts gave S11's routed database byte for byte
+(SHA-256 887c48e9…) and the ECO S11's release 1.1 database (fad75631…), but no
+clean `make signoff` of all three has been run yet. The grade's figures below
+name their runs (Runs of the 150 MHz grade, `runs/grade_f150.rst`).
 
 ## Targets and results
 
@@ -56,26 +69,26 @@ before the first physical run (`signoff/rcor_eco1.toml`):
 | Setup, slow corner | at least +0.303 ns (S10 less 25 ps) | +0.327 ns |
 | Hold, each corner and mode | no worse than S10 (+0.0057 fast, +0.0293 typical, +0.0674 slow) | +0.0251 fast, +0.0705 typical, +0.1245 slow |
 
-The specification's limits, for both releases:
+The specification's limits, for the three builds:
 
-| Target | Limit | Release 1.1 (S11) | Release 1.0 (S10, and S11's rebuild) |
-|---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.23 ns uncertainty | 7.518 ns | +0.327 ns (the same lane path) | +0.328 ns (a lane's byte product, `g_lane[0].u_lane/twiddle_re_q[11]` to `half_rr_high_q[18]`) |
-| Hold, every corner and mode | 0 ns | +0.025 ns fast, +0.070 ns typical, +0.125 ns slow | +0.006 ns fast (port `meas_data[0]`), +0.029 ns typical, +0.067 ns slow |
-| Slew, capacitance, fanout (library limits) | 2.5 ns, 300 fF, 8 at slow | 0 pins over | 0 pins over |
-| Clock slew at the typical corner | 150 ps | 128 ps | 128 ps |
-| Cycles from first sample to result | at most 9,800 | 9,426 (bench `workload`) | 9,426 |
-| Read address to bank write | at most 12 cycles | 11 (`scripts/latency.sh`) | 11 |
-| Logic cells | about 31,000 (ceiling 62,000) | 37,221 at synthesis; 51,331 placed cells without fill | 37,180 at synthesis; 51,290 placed cells without fill |
-| Outline | 4:1 die, at most 2,530,000 um2 | die 3,175.20 x 793.80 um, as 1.0 | die 3,175.20 x 793.80 um (4.0000:1, 2,520,474 um2) |
-| Static IR drop | 3% per rail | 0.16% | 0.16% |
-| Power on the workload, typical corner | (no limit) | 68.4 mW | 68.4 mW |
-| DRC, LVS | clean | 862 KLayout rules clean; LVS match (136,392 instances, 51,935 nets, 231 ports) | 862 rules clean; LVS match (136,370 instances) |
-| Scan | four chains within 10% | four chains of 1,043 to 1,044 flops; shift simulation passes on the final netlist | the same |
-| Slice placement | two rows, bit order | holds (`make eco-slice-check`) | holds (`make slice-check`) |
-| Coverage | 90% of lines and branches | 99.77% and 99.70% | 99.77% and 99.70% |
-| Mutants | 85% (26 of 30), 70% in control | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 |
-| Hand-off views | rebuilt views equal the committed ones | `handoff/1.1` rebuilt byte for byte | `handoff/` rebuilt byte for byte |
+| Target | Limit | 150 MHz grade, not signed off (A4's sign-off run unless named) | Release 1.1 (S11) | Release 1.0 (S10, and S11's rebuild) |
+|---|---|---|---|---|
+| clk_core setup, slow corner, 5% OCV, 0.23 ns uncertainty | 7.518 ns (6.666 ns for the grade) | +0.034 ns; A5 -0.161 ns and A6 -0.237 ns (flow's final and repair reports), on the lanes' byte joins | +0.327 ns (the same lane path) | +0.328 ns (a lane's byte product, `g_lane[0].u_lane/twiddle_re_q[11]` to `half_rr_high_q[18]`) |
+| Hold, every corner and mode | 0 ns | +0.031 ns fast, +0.077 ns typical, +0.141 ns slow | +0.025 ns fast, +0.070 ns typical, +0.125 ns slow | +0.006 ns fast (port `meas_data[0]`), +0.029 ns typical, +0.067 ns slow |
+| Slew, capacitance, fanout (library limits) | 2.5 ns, 300 fF, 8 at slow | 0 pins over | 0 pins over | 0 pins over |
+| Clock slew at the typical corner | 150 ps | 104 ps; port skew 0.769 ns against 0.5 ns at slow (fails, two scan chain ends) | 128 ps | 128 ps |
+| Cycles from first sample to result | at most 9,800 | 9,438 (bench `workload`) | 9,426 (bench `workload`) | 9,426 |
+| Read address to bank write | at most 12 cycles | 12 (`scripts/latency.sh` on the grade's sources) | 11 (`scripts/latency.sh`) | 11 |
+| Logic cells | about 31,000 (ceiling 62,000) | 39,618 at synthesis; 56,766 placed cells without fill | 37,221 at synthesis; 51,331 placed cells without fill | 37,180 at synthesis; 51,290 placed cells without fill |
+| Outline | 4:1 die, at most 2,530,000 um2 | release 1.1's die and pins (frozen check, 4 of 4 items) | die 3,175.20 x 793.80 um, as 1.0 | die 3,175.20 x 793.80 um (4.0000:1, 2,520,474 um2) |
+| Static IR drop | 3% per rail | 0.18% | 0.16% | 0.16% |
+| Power on the workload, typical corner | (no limit) | 94.1 mW at 150 MHz | 68.4 mW | 68.4 mW |
+| DRC, LVS | clean | DRC clean (0 violations); LVS match | 862 KLayout rules clean; LVS match (136,392 instances, 51,935 nets, 231 ports) | 862 rules clean; LVS match (136,370 instances) |
+| Scan | four chains within 10% | four chains of 1,232 to 1,233 flops; shift simulation not run on the grade yet | four chains of 1,043 to 1,044 flops; shift simulation passes on the final netlist | the same |
+| Slice placement | two rows, bit order | not checked on the grade yet | holds (`make eco-slice-check`) | holds (`make slice-check`) |
+| Coverage | 90% of lines and branches | 99.78% and 99.71% | 99.77% and 99.70% | 99.77% and 99.70% |
+| Mutants | 85% (26 of 30), 70% in control | 29 of 30, 16 of 20 | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 |
+| Hand-off views | rebuilt views equal the committed ones | none committed (`signoff/pending`) | `handoff/1.1` rebuilt byte for byte | `handoff/` rebuilt byte for byte |
 
 ## What is closed and what is open
 
@@ -88,9 +101,31 @@ which fails on 1.0's counters as the sign-off command's fault check shows);
 the flow from synthesis to GDS with its own stages, each restarted by the
 content of its inputs and repeating exactly at a fixed thread count; the
 release 1.1 ECO (`eco/README.rst`, `runs/eco1.rst`); both sign-offs; the
-hand-off views of both releases; the project's own scripts and the CI.
+hand-off views of both releases; the project's own scripts and the CI. For
+the 150 MHz grade: its design note (`doc/grade_150.rst`, with release 1.1
+timed at 6.666 ns), its RTL patch and bench patch (ten runs, with
+`+test=stop_first`), its review (`doc/design_review.rst`), its flow to GDS
+with the tied-input fix at synthesis and the repair stage inside the chain,
+its sign-off configuration, and its unit benches in CI. GDS and hand-off
+SPEF views are now written without a time of writing, for all three builds.
 
 Open:
+
+- The 150 MHz grade is not signed off (`signoff/pending`). Run A4 met
+  setup and hold and failed port skew; after the fix of its cause, runs A5
+  and A6 miss setup by 0.16 to 0.24 ns on the lanes' byte joins, whose
+  20-bit carry chains ABC maps as ripple adders, and A6's second repair
+  round stopped with RSZ-0074 (Runs of the 150 MHz grade). No hand-off
+  views of release 1.2 exist, the project's scan shift, slice, measures and
+  four-state scripts have not run on a grade database, and no clean
+  `make signoff` of all three builds has been made.
+- The grade's mutant draws leave mutant 3 of 30 over all modules and 97,
+  99, 106 and 109 of 20 in control logic. They are the mutations of release
+  1.0's survivors 3, 97, 99, 107 and 110, but the proofs in `tests/formal`
+  were made on release 1.0's RTL and were not run on the grade's.
+- The committed manifests of releases 1.0 and 1.1 still hold S11's hashes
+  of its time-stamped GDS and SPEF views; the next `make signoff` rewrites
+  them.
 
 - Mutants 3, 23, 30, 97, 99, 107 and 110 survive the sign-off command's
   draw for both releases. `make mutant-proofs` (`tests/formal`) proves each
