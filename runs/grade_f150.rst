@@ -282,6 +282,11 @@ What limits the grade
      - -0.237 after its first round
      - +0.031
      - (not signed off) setup on the lanes' byte joins; second round stopped
+   * - A7 (carry-select joins, not committed)
+     - -0.530
+     - +0.031
+     - (not signed off) setup on lane 0's product join after the second
+       repair round
 
 The lanes' byte and product joins carry the grade's slack: they met the
 period by 0.03 ns in A4 and missed it by 0.16 to 0.24 ns after a change of
@@ -289,3 +294,65 @@ the clock tree's skew that does not touch them (A5, A6). The flow alone does
 not hold such a margin, so the next step is in the RTL: a shorter carry chain
 at edge 7 (the join's add split, or carried into edge 8 in carry-save form),
 and the repair stage given the global routes afresh in each round.
+
+A7: carry-select joins (not committed)
+--------------------------------------
+
+Run A7 built the grade from synthesis at commit 35837b1 with one RTL change
+that is not committed: the byte joins at edge 7 and the product join at edge
+8 add in two halves, the upper half once for each carry, and pick the upper
+sum by the lower half's carry. It passed the grade's bench (14 of 14 items,
+9,438 tile cycles) and took 39,896 cells and 571,992 um2 at synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold, fast (ns)
+   * - global placement
+     - -0.28
+     - -2.19
+     - \-
+   * - detailed placement, after repair
+     - -0.08
+     - -0.16
+     - \-
+   * - clock tree, after repair
+     - +0.053
+     - 0.00
+     - \-
+   * - global route, after three repair rounds
+     - -0.175
+     - -0.205
+     - \-
+   * - detailed route, extracted
+     - -0.294
+     - -0.478
+     - 0.000
+   * - first repair round, extracted again
+     - -0.243
+     - \-
+     - +0.030
+   * - second repair round, and the final report
+     - -0.530
+     - -1.449
+     - +0.031
+
+The byte joins left the critical list: at global routing the worst path was
+the lane's edge 5 (``diff_im_q``), and the joins that remained were the top
+bits of lane 0's product join (``product_ii_q[31:28]``). Global routing read
+0.22 ns better than in A3 and 0.42 ns better than in A5. Unlike every earlier
+run, the extracted route read worse than global routing, and the second
+repair round made its four endpoints worse (from -0.243 to -0.530 ns): each
+starts on a register that drives 66 fF through a buffer that the repair
+inserted and that its own routing then took a long way round.
+
+So in A5, A6 and A7 alike the post-route repair does not converge on the
+lanes: what it fixes by estimate is lost in the incremental routing of the
+lane's crowded columns. The next attempt therefore belongs before routing:
+keep the joins' margin from the clock tree through global routing (A7's RTL,
+with the clock tree and global route stages repairing the grade to a larger
+setup margin), and let the post-route repair only size cells in place, so
+that it routes no new wires through the lane.

@@ -297,3 +297,36 @@ does not produce.
      - 0
      - 839,459 routed
      - `Runs of the 150 MHz grade <grade_f150.rst>`_
+   * - A5
+     - 3d854ed
+     - GDS (final report stopped)
+     - 39,618
+     - -0.161
+     - -0.207
+     - +0.031 (fast)
+     - 0
+     - 0
+     - 839,588 routed
+     - `Runs of the 150 MHz grade <grade_f150.rst>`_
+   * - A6
+     - 1bf4e32, from A5's routed database
+     - post-route repair (second round stopped, RSZ-0074)
+     - 39,618
+     - -0.237
+     - -0.389
+     - +0.031 (fast)
+     - 0
+     - 0
+     - \-
+     - `Runs of the 150 MHz grade <grade_f150.rst>`_
+   * - A7
+     - 35837b1 with the carry-select joins uncommitted
+     - GDS
+     - 39,896
+     - -0.530
+     - -1.449
+     - +0.031 (fast)
+     - 0
+     - 0
+     - \-
+     - `Runs of the 150 MHz grade <grade_f150.rst>`_
