@@ -115,7 +115,10 @@ Open:
   setup and hold and failed port skew; after the fix of its cause, runs A5
   and A6 miss setup by 0.16 to 0.24 ns on the lanes' byte joins, whose
   20-bit carry chains ABC maps as ripple adders, and A6's second repair
-  round stopped with RSZ-0074 (Runs of the 150 MHz grade). No hand-off
+  round stopped with RSZ-0074. A trial with carry-select joins (A7, not
+  committed) took the joins off the critical list at global routing, but
+  missed by 0.53 ns after the post-route repair, whose fixes do not survive
+  its own rerouting in the lanes (Runs of the 150 MHz grade). No hand-off
   views of release 1.2 exist, the project's scan shift, slice, measures and
   four-state scripts have not run on a grade database, and no clean
   `make signoff` of all three builds has been made.
