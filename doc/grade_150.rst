@@ -128,6 +128,14 @@ to leave the rest to the flow's repair.
      - Carry requests and lane valids to edge 10, gather the lane outputs at
        edge 11 and drain each pass for 12 cycles
      - About 50 flops
+   * - Lane joins at edges 7 and 8 (found in runs A5 to A7)
+     - Add each join in conditional sums of 8-bit segments, each segment a
+       module of its own (``rcor_lane_segment``), so that the longest carry
+       chain is one segment's and synthesis can neither share a segment's two
+       sums nor map the join as one ripple chain. The join at edge 8 stores a
+       product that the add stage negates as its inverse, so that the add at
+       edge 9 starts from the product registers.
+     - 17,300 um2 at synthesis against run A2's RTL; no flops or cycles
    * - Near-zero classes
      - Left to the flow's repair at the grade's period (the sequencer's
        ``framing_events_q`` from ``ref_valid``, -0.08 ns, and
@@ -153,9 +161,9 @@ larger. Release 1.1's RTL synthesized with the grade's settings gives
 496,772 um2 (run B0), 9,000 um2 less than release 1.0's 506,029 because
 optimization across module boundaries folds the crossbars' constants. The
 grade's changes add 68,900 um2 to that, most of it in the 850 flops and the
-adders that join the nibble products. At synthesis the grade has 39,618
-logic cells and 565,629 um2 (run A2), so with the SRAMs' 770,133 um2 it
-starts at 54.4% of the core. The
+adders that join the nibble products. At synthesis the grade has 41,208
+logic cells and 582,962 um2 (run A8), so with the SRAMs' 770,133 um2 it
+starts at 55.1% of the core. The
 drop-in footprint comes first, so the die is not resized. The grade's
 floorplan check uses a window of 52% to 56% in place of the 133 MHz one of
 50% to 54%, and the placement and final windows are unchanged (at most 70%
@@ -170,11 +178,16 @@ bench's two schedule constants for the CLEAR collision run are
 Results so far
 --------------
 
-With these changes the grade's placement reached -0.08 ns at global
+With the first changes the grade's placement reached -0.08 ns at global
 placement and +0.04 ns after detailed placement, with ideal clocks (run A2),
 against the goal of 0.33 ns. Routed, run A4 met setup by 0.034 ns and hold
 by 0.031 ns, and failed only the port skew of two scan chain ends. After
 the fix of that cause in the clock tree stage, runs A5 and A6 missed setup by
-0.16 to 0.24 ns on the lanes' byte joins at edge 7, so those joins carry the
-grade's margin and are where the next change belongs. The runs are recorded
-in Runs of the 150 MHz grade.
+0.16 to 0.24 ns on the lanes' byte joins at edge 7, and A7's carry-select
+joins were still mapped with a 16-bit ripple chain in their upper halves.
+Synthesis maps with ABC's area script, which ignores the delay target, so
+every add inside a module becomes a ripple chain; the joins are therefore
+built from 8-bit segment modules (run A8). In A8 the lanes left the
+critical list, the post-route repair sized cells only, and the flow's final
+report read +0.109 ns of setup and +0.037 ns of fast hold. The runs are
+recorded in Runs of the 150 MHz grade.

@@ -287,6 +287,10 @@ What limits the grade
      - +0.031
      - (not signed off) setup on lane 0's product join after the second
        repair round
+   * - A8 (segment joins, sizing-only post-route repair)
+     - +0.109
+     - +0.037
+     - see the run's section for its sign-off
 
 The lanes' byte and product joins carry the grade's slack: they met the
 period by 0.03 ns in A4 and missed it by 0.16 to 0.24 ns after a change of
@@ -356,3 +360,100 @@ keep the joins' margin from the clock tree through global routing (A7's RTL,
 with the clock tree and global route stages repairing the grade to a larger
 setup margin), and let the post-route repair only size cells in place, so
 that it routes no new wires through the lane.
+
+A8: conditional-sum joins, and the sizing-only post-route repair
+----------------------------------------------------------------
+
+A7's worst route path showed why its carry-select did not hold: the upper
+half of the product join was still a 16-bit ripple chain, and its plain and
+carried sums had been shared as one add and an increment. Synthesis maps at
+the typical corner with ABC's area script, whose ``map`` step ignores the
+delay target that Yosys passes (the script has no ``{D}``; setting
+``ABC_CLOCK_PERIOD_IN_PS`` to 4,000 and 3,200 gave a netlist identical to
+A7's), so every add in a module becomes a ripple chain. Run A8 (commit of
+this section) therefore builds the joins from kept modules:
+
+- Each join at edges 7 and 8 adds in conditional sums of 8-bit segments
+  (``rcor_lane_join``): each segment is a module of its own
+  (``rcor_lane_segment``) with a plain sum and a carried sum formed as
+  ``first - ~second``, so that neither Yosys's sharing of adders behind a
+  multiplexer nor ABC can merge a segment's two adds or string the segments
+  into one chain. The longest carry chain is one segment, then one select
+  for each segment above. The low 4 bits of a byte join and the low byte of
+  the product join are taken from their lower operand, which the shifted
+  operand does not reach.
+- The join at edge 8 stores a product that the add stage negates as its
+  inverse, so that the add at edge 9 starts from the product registers
+  rather than from the 33-way fan-out of the negate flags (the plus one stays
+  in the rounding constant).
+- The post-route repair only sizes cells and swaps pins for setup
+  (``-sequence sizeup,swap``, no buffering or cloning), so that it routes no
+  new wire through the lanes' columns; hold repair still inserts buffers.
+
+The lane unit bench (206,846 vectors at latency 6), the peak and result unit
+benches and the grade's bench (14 of 14 items, 9,438 tile cycles) pass on
+this RTL. Synthesis gave 41,208 logic cells and 582,962 um2 (A7: 39,896 and
+571,992).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold, fast (ns)
+   * - global placement
+     - -0.79
+     - -3.80
+     - \-
+   * - detailed placement, after repair
+     - -0.24
+     - -0.45
+     - \-
+   * - clock tree, after repair
+     - +0.097
+     - 0.00
+     - +0.05
+   * - global route, after three repair rounds
+     - -0.265
+     - -1.183
+     - +0.042
+   * - detailed route, extracted
+     - -0.278
+     - -0.378
+     - -0.030
+   * - first repair round, extracted again
+     - -0.071
+     - -0.071
+     - +0.037
+   * - second repair round, and the final report
+     - +0.109
+     - 0.00
+     - +0.037
+
+Slow-corner hold after the second round was +0.149 ns. The lanes left the
+critical list: at global routing the worst paths were the peak tracker's
+power sum (``u_peak/g_slot[0].real_cross_q[0]`` to ``neighbour_power_q``, a
+six-operand add ending in a ripple chain), and on the routed wires one
+crossbar-to-peak path, ``u_crossbar_east/g_bank[0].data_route_q[2]`` to
+``u_peak/capture_data_q[14]`` (-0.278 ns: a hold buffer of 0.66 ns on the
+select register's output, a 172 fF cross-die wire, and a capture clock
+0.54 ns ahead of the launch). The first repair round added 21 cells (hold
+buffers and fan-out repair), resized 9 and routed 53 nets again; the
+second resized one cell and routed 2 nets. Both rounds converged, unlike
+A5 to A7, where the repair's own buffers took back what they had gained.
+The routed layout had no router violation and no antenna violation.
+
+A9: the peak tracker's power sum in carry-save form (not committed)
+--------------------------------------------------------------------
+
+Run A9 was started beside A8 with one more RTL change: the peak tracker's
+six-operand power sum as four operands (a high square and its low square do
+not overlap, so each part's pair is one operand), reduced in carry-save
+form to two and added in the same conditional sums of 8-bit segments, with
+the adder modules in a file of their own. It passed the unit benches and
+the grade's bench (14 of 14 items), took 586,310 um2 at synthesis, and
+read +0.170 ns after the clock tree and -0.067 ns at global routing (A8:
++0.097 and -0.265 ns). A8 closed first, so A9 was stopped after detailed
+routing and is not the grade's RTL; it stays a known margin on the peak
+tracker's power sum.

@@ -330,3 +330,25 @@ does not produce.
      - 0
      - \-
      - `Runs of the 150 MHz grade <grade_f150.rst>`_
+   * - A8
+     - 6d99493 with the segment joins and the sizing-only repair, committed after the run
+     - GDS, sign-off without record
+     - 41,208
+     - +0.109
+     - 0.00
+     - +0.037 (fast)
+     - 0
+     - 0
+     - 863,168 routed
+     - `Runs of the 150 MHz grade <grade_f150.rst>`_
+   * - A9
+     - A8 with the peak tracker's power sum in carry-save form, not committed
+     - post-route repair
+     - 41,637
+     - see the run's section
+     - \-
+     - \-
+     - 0
+     - 0
+     - 586,310 at synthesis
+     - `Runs of the 150 MHz grade <grade_f150.rst>`_

@@ -52,6 +52,9 @@ set pins_before [net_pins]
 # Repair setup, then hold, on the extracted wires
 # Setup is repaired to a margin over zero, since the routed wires of the changed nets read slower
 # than their placement estimate. Hold keeps the flow's margin.
+# Setup repair only sizes cells and swaps pins here: in runs A5, A6 and A7 the buffers that it
+# inserted were routed the long way round through the lanes' columns, and took back more than
+# they had gained (A7: from -0.243 to -0.530 ns in the second round).
 set setup_margin 0.1
 set hold_margin 0.03
 reserve_routing
@@ -60,7 +63,8 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 }
 global_route -start_incremental
 repair_design -match_cell_footprint
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 75
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -skip_buffering -skip_gate_cloning \
+  -repair_tns 100 -max_utilization 75
 repair_timing -hold -hold_margin $hold_margin -max_utilization 75
 
 # Legalize new and resized cells around the others, which stay put
