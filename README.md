@@ -43,17 +43,17 @@ check, measures, pass latency, four-state and scan shift simulations passed
 on both databases. `make signoff-release` over the same build then gave `SIGNOFF PASS rcor: 31 passed` (not applicable: frozen, levels, faults) and `SIGNOFF PASS rcor_eco1: 33 passed` (not applicable: levels), each with its record check passing 16 of 16 figures against `runs/signoff.csv` and its rebuilt check finding the committed views equal to the built ones, so nothing of releases 1.0 and 1.1 is open. The figures of
 releases 1.0 and 1.1 below are S11's.
 
-The 150 MHz grade (`signoff/rcor_f150.toml`, clk_core at 6.666 ns) is built
-and run through sign-off, but not signed off: its best layout, run A4, met
-setup (+0.034 ns) and hold (+0.031 ns) and failed port skew on two scan chain
-ends that the clock tree stage had given useful skew, and the runs after that
-stage's fix (A5, A6) miss setup by 0.16 to 0.24 ns on the lanes' byte joins.
-Its misses stand in `signoff/pending`. Since this change, `make signoff`
-builds the grade beside releases 1.0 and 1.1; a development rebuild of release
-1.0 with the changed stage scripts gave S11's routed database byte for byte
-(SHA-256 887c48e9…) and the ECO S11's release 1.1 database (fad75631…), but no
-clean `make signoff` of all three has been run yet. The grade's figures below
-name their runs (Runs of the 150 MHz grade, `runs/grade_f150.rst`).
+The 150 MHz grade (`signoff/rcor_f150.toml`, clk_core at 6.666 ns) is not
+signed off yet. Its run A8 (lane joins in conditional sums of 8-bit segment
+modules, and a post-route repair that only sizes cells for setup) closed in
+the flow at +0.109 ns of setup and +0.037 ns of fast hold, and a development
+`signoff run` on that database passed every check it had finished (slack,
+clocks, frozen footprint, equivalence, gate simulation, IR drop, LVS among
+them), failing only on the pending rows that the passing items made stale.
+Its hand-off views, committed under `handoff/1.2`, are A8's; the release
+run, one clean `make signoff` of one commit, had not ended when this was
+written. Until it has, the grade's figures below are older runs', each named
+(Runs of the 150 MHz grade, `runs/grade_f150.rst`).
 
 ## Targets and results
 
@@ -111,17 +111,10 @@ SPEF views are now written without a time of writing, for all three builds.
 
 Open:
 
-- The 150 MHz grade is not signed off (`signoff/pending`). Run A4 met
-  setup and hold and failed port skew; after the fix of its cause, runs A5
-  and A6 miss setup by 0.16 to 0.24 ns on the lanes' byte joins, whose
-  20-bit carry chains ABC maps as ripple adders, and A6's second repair
-  round stopped with RSZ-0074. A trial with carry-select joins (A7, not
-  committed) took the joins off the critical list at global routing, but
-  missed by 0.53 ns after the post-route repair, whose fixes do not survive
-  its own rerouting in the lanes (Runs of the 150 MHz grade). No hand-off
-  views of release 1.2 exist, the project's scan shift, slice, measures and
-  four-state scripts have not run on a grade database, and no clean
-  `make signoff` of all three builds has been made.
+- The 150 MHz grade is not signed off until its release run has passed.
+  Run A8 closed in the flow (+0.109 ns setup, +0.037 ns fast hold); the
+  project's scan shift, slice, measures and four-state scripts have not yet
+  run on an A8 database.
 - The grade's mutant draws leave mutant 3 of 30 over all modules and 97,
   99, 106 and 109 of 20 in control logic. They are the mutations of release
   1.0's survivors 3, 97, 99, 107 and 110, but the proofs in `tests/formal`
