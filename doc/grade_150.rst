@@ -175,8 +175,8 @@ bench's two schedule constants for the CLEAR collision run are
 6.666 ns on the patched sources. Without the bench patch its CLEAR run fails
 (SAT_COUNT expected 1, seen 3), so that run sees the moved edge.
 
-Results so far
---------------
+Results
+-------
 
 With the first changes the grade's placement reached -0.08 ns at global
 placement and +0.04 ns after detailed placement, with ideal clocks (run A2),
@@ -189,5 +189,13 @@ Synthesis maps with ABC's area script, which ignores the delay target, so
 every add inside a module becomes a ripple chain; the joins are therefore
 built from 8-bit segment modules (run A8). In A8 the lanes left the
 critical list, the post-route repair sized cells only, and the flow's final
-report read +0.109 ns of setup and +0.037 ns of fast hold. The runs are
-recorded in Runs of the 150 MHz grade.
+report read +0.109 ns of setup and +0.037 ns of fast hold.
+
+Release 1.2 is that RTL and flow at commit 7dbf281. Its release run S12
+rebuilt A8's routed database byte for byte and signed it off: setup
++0.109 ns at the slow corner, on a crossbar-to-peak path
+(``u_crossbar_east/g_bank[0].data_route_q[2]`` to
+``u_peak/capture_data_q[0]``), hold +0.037 ns at the fast corner, 95.7 mW
+on the workload at the typical corner, and 66.5% of the core after routing.
+The runs are recorded in Runs of the 150 MHz grade, and the release's
+figures in Cavite-RCOR release notes.

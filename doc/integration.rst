@@ -8,7 +8,7 @@ stream on its south edge and is controlled through a register port on its
 west edge. It runs on two asynchronous clocks, clk_core at 7.518 ns and
 clk_cfg at 20 ns.
 
-Two releases are signed off (Cavite-RCOR release notes). Release 1.1
+Three releases are signed off (Cavite-RCOR release notes). Release 1.1
 (commit df00da7, run S11) differs from release 1.0 only in what a CLEAR does
 to the counters in its own core cycle (Cavite-RCOR interface, Where requests
 meet). It is an ECO on release 1.0's routed database: the outline, pins,
@@ -18,6 +18,22 @@ hold delay cells on the paths nearest release 1.0's worst hold.
 Its views are in ``handoff/1.1``, with a LEF and SDC views equal to 1.0's;
 use them for a chip with release 1.1, and everything in this guide applies to
 both releases. The figures below are release 1.0's.
+
+Release 1.2 (commit 7dbf281, run S12) is the 150 MHz grade: clk_core at
+6.666 ns, with release 1.1's function, a new implementation from synthesis
+on the same die, with the same signal pins in the same places and order, so
+it takes release 1.1's place. The sign-off command checked the ports, pins,
+pin order and outline against release 1.1's routed database; the supply
+grid is built by the same stage on the same die, but its straps were not
+compared. Its views are
+in ``handoff/1.2``; use them, with clk_core constrained at 6.666 ns, for a
+chip with the fast grade. Its pass latency is 12 cycles against 11, so a tile
+pair takes 9,438 cycles in the bench's workload against 9,426, and the
+edges that this moves (the product pass and the saturations that SAT_COUNT
+takes) are given in the design plan (Engine and schedule, The 150 MHz
+grade); its power on the workload is 95.7 mW at the typical corner, against 68.4 mW.
+The outline and signal pins in this guide apply to it; its timing
+figures are in its hand-off guide (``handoff/1.2/README.rst``).
 
 Release 1.0 is signed off by run S10, its release run, which is
 ``make signoff`` from a clean checkout of commit 6a9d2af with an empty build

@@ -9,7 +9,7 @@ reference, each 64 spectral bins by 16 fiber segments of complex Q1.15
 samples, it takes both 2D FFTs, multiplies the measurement spectrum by the
 conjugate of the reference spectrum, transforms the product back and reports
 the correlation peak as one 64-bit result word with 8 fractional bits on
-each axis. The block holds 37,180 logic cells at synthesis and eight 256x32
+each axis. The block holds 37,180 logic cells at synthesis (41,208 in the 150 MHz grade) and eight 256x32
 two-port SRAMs in a die of 3,175.20 x 793.80 um. How you place and connect
 it is described in the integration notes (Cavite-RCOR integration).
 
@@ -24,9 +24,9 @@ repository keeps no tags.
      - Release run
      - Sign-off configuration
      - Change
-   * - 1.2 (not released)
-     - none yet
-     - none yet
+   * - 1.2
+     - 7dbf281
+     - S12
      - ``signoff/rcor_f150.toml``
      - a 150 MHz grade of release 1.1's function, a drop-in replacement on
        the same die and pins, built anew from synthesis
@@ -42,20 +42,20 @@ repository keeps no tags.
      - ``signoff/rcor.toml``
      - first release
 
-Release 1.2, in progress
-------------------------
+Release 1.2
+-----------
 
-Release 1.2 will be the 150 MHz grade of the block. It is not released yet,
-because no build of it is signed off. In it clk_core runs at 6.666 ns,
-and everything else that the specification gives is unchanged. It has
-release 1.1's function, bit for bit against the model, with the same ports
-and registers, and it sits on the same die (3,175.20 x 793.80 um) with the
-same pins in the same places and order, so a chip can take either grade in
-the same slot. Its limits are ``signoff/rcor_f150.limits.toml``, the same as
-release 1.0's but for clk_core's period, and its configuration
-``signoff/rcor_f150.toml`` freezes release 1.1's ports, pins, pin order and
-outline. The design note (Cavite-RCOR 150 MHz grade) gives release 1.1's
-timing at 6.666 ns, the grade's budget and each fix.
+Release 1.2 is commit 7dbf281, and run S12 is its release run. It is the
+150 MHz grade of the block: clk_core runs at 6.666 ns, and everything else
+that the specification gives is unchanged. It has release 1.1's function,
+bit for bit against the model, with the same ports and registers, and it
+sits on the same die (3,175.20 x 793.80 um) with the same pins in the same
+places and order, so a chip can take either grade in the same slot. Its
+limits are ``signoff/rcor_f150.limits.toml``, the same as release 1.0's but
+for clk_core's period, and its configuration ``signoff/rcor_f150.toml``
+freezes release 1.1's ports, pins, pin order and outline. The design note
+(Cavite-RCOR 150 MHz grade) gives release 1.1's timing at 6.666 ns, the
+grade's budget and each fix.
 
 What changes at the ports
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -92,29 +92,74 @@ formatter, peak tracker), built by ``make f150-sources`` into
 * a tenth more global-route capacity on Metal3 and a twentieth more on Metal4
   to TopMetal1, for one congested cut through the east lane;
 * a post-route repair in two rounds inside the chain to ``final.odb``, each
-  on the wires that the round before extracted (``flow/f150/repair.tcl``).
+  on the wires that the round before extracted, which repairs setup by
+  sizing cells and swapping pins only, and hold with buffers
+  (``flow/f150/repair.tcl``).
+
+Its RTL adds to release 1.1's: the lanes' nibble products and the stage
+that joins them (one more lane cycle), the joins at edges 7 and 8 built from
+8-bit conditional-sum segment modules, the product's inversion for a negated
+term at edge 8, the add at edge 9 and the round and saturate ahead of the
+lane's output register; the formatter's select by the stream valids last;
+the peak tracker's squarers started from bins with no select; and the
+sequencer's edges for L = 12.
 
 The grade's runs are recorded in Runs of the 150 MHz grade
 (``runs/grade_f150.rst``). The grade's bench adds ``+test=stop_first``, and
 the unit benches of the lane, peak tracker and result register run on its
 RTL (``make f150-unit-test``).
 
-Where the grade stands
-^^^^^^^^^^^^^^^^^^^^^^
+Sign-off
+^^^^^^^^
 
-The grade's best layout, run A4, met setup (+0.034 ns at the slow corner)
-and hold (+0.031 ns at the fast corner). ``signoff run
-signoff/rcor_f150.toml`` on it passed 28 checks, DRC, LVS, IR drop (0.18%),
-gate simulation, equivalence, coverage (99.78% of lines, 99.71% of branches)
-and mutants (29 of 30, 16 of 20) among them, at 94.1 mW on the workload. It
-failed port skew (0.769 ns against 0.5 ns), because the clock tree stage had
-given useful skew to two scan chain ends, which launch the paths to
-``scan_out``. The stage's search for such registers never found an
-output-port register, for every build; release 1.0 passed only because none
-of its output-port registers was a candidate. With that fixed, runs A5 and
-A6 miss setup by 0.16 to 0.24 ns on the lanes' byte joins, which carry the
-grade's slack. These items stand in ``signoff/pending``, and the runs, their
-figures and the next step are in Runs of the 150 MHz grade.
+Run S12 is one uninterrupted ``make signoff`` of commit 7dbf281 in a clean
+clone, which built the grade from synthesis beside releases 1.0 and 1.1. Its
+routed database (SHA-256 c60563f5...) is byte for byte that of the
+development run A8, and ``signoff run signoff/rcor_f150.toml --record``
+ended with ``SIGNOFF PASS rcor_f150: 31 passed`` (not applicable: levels,
+faults, and record, which the run writes). ``make signoff-release`` over
+the same build then gave ``SIGNOFF PASS rcor_f150: 32 passed`` (not
+applicable: levels, faults), with the record check passing 16 of 16 figures
+against ``runs/signoff.csv`` and the rebuilt check finding the committed
+views of ``handoff/1.2`` equal to the built ones. The same run signed off
+releases 1.0 and 1.1 again, from routed databases equal byte for byte to
+S11's.
+
+.. list-table:: Release 1.2 in run S12
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup, slow corner, 6.666 ns
+     - +0.109 ns, ``u_crossbar_east/g_bank[0].data_route_q[2]`` to
+       ``u_peak/capture_data_q[0]``
+   * - Hold, fast, typical and slow corners
+     - +0.037 ns (port ``meas_data[31]``), +0.092 ns, +0.149 ns
+   * - Clock slew at typical, port skew at slow
+     - 79 ps, 0.202 ns
+   * - Power on the workload at typical, 150 MHz
+     - 95.7 mW (68.4 mW for release 1.1 at 133 MHz)
+   * - Static IR drop
+     - 0.29% (VDD), 0.26% (VSS)
+   * - DRC, LVS
+     - 862 KLayout rules clean; LVS match (137,941 instances, 59,778 nets,
+       231 ports)
+   * - Logic cells at synthesis, placed cells without fill
+     - 41,208; 59,177 (863,168 um2)
+   * - Coverage, mutants
+     - 99.78% of lines and 99.71% of branches; 29 of 30, 16 of 20 in
+       control
+   * - Frozen footprint against release 1.1
+     - ports, pins, pin order and outline unchanged (4 of 4 items)
+   * - Hand-off views (``handoff/1.2``)
+     - LEF and both SDC views rebuilt byte for byte, the three Liberty
+       views entry for entry
+
+The slice check, measures, pass latency (12 cycles), four-state simulation
+and scan shift simulation (four chains of 1,232 to 1,233 flops) passed on
+the grade's database and netlists in the same run, as did the tied-input
+check (no gate with a tied input) and its failing demonstration on release
+1.0's netlist (39 gates).
 
 Known limits and open items of the grade
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -126,10 +171,14 @@ Known limits and open items of the grade
   ``tests/formal`` were made on release 1.0's RTL and were not run on the
   grade's, and mutant 3's argument counts the lane's stages, which the grade
   changes.
-* The nibble products' and joins' carry chains are mapped by ABC as ripple
-  adders. The grade meets its period with them, but they set its slack.
-* The grade starts at 54.4% utilization on the 133 MHz die, so its floorplan
+* ABC's area script, with which synthesis maps, ignores the delay target,
+  so each add inside a module is mapped as a ripple chain. The lanes' joins
+  are built from 8-bit segment modules for that reason; the other adds, the
+  peak tracker's power sum among them, stay ripple chains, and the grade's
+  setup margin is +0.109 ns.
+* The grade starts at 55.1% utilization on the 133 MHz die, so its floorplan
   check has its own window (52% to 56%).
+* Fast-corner hold is +0.037 ns, on the path from port ``meas_data[31]``.
 
 Release 1.1
 -----------

@@ -290,7 +290,8 @@ What limits the grade
    * - A8 (segment joins, sizing-only post-route repair)
      - +0.109
      - +0.037
-     - see the run's section for its sign-off
+     - none: a development sign-off passed every check but the pending
+       rows that it made stale, and release run S12 signed it off
 
 The lanes' byte and product joins carry the grade's slack: they met the
 period by 0.03 ns in A4 and missed it by 0.16 to 0.24 ns after a change of
@@ -369,9 +370,10 @@ half of the product join was still a 16-bit ripple chain, and its plain and
 carried sums had been shared as one add and an increment. Synthesis maps at
 the typical corner with ABC's area script, whose ``map`` step ignores the
 delay target that Yosys passes (the script has no ``{D}``; setting
-``ABC_CLOCK_PERIOD_IN_PS`` to 4,000 and 3,200 gave a netlist identical to
-A7's), so every add in a module becomes a ripple chain. Run A8 (commit of
-this section) therefore builds the joins from kept modules:
+``ABC_CLOCK_PERIOD_IN_PS`` to 4,000 and 3,200 gave A7's cell area at
+synthesis, 571,992 um2, in both runs), so every add in a module becomes a
+ripple chain. Run A8 (6d99493 with the changes that commit 856fdad
+records) therefore builds the joins from kept modules:
 
 - Each join at edges 7 and 8 adds in conditional sums of 8-bit segments
   (``rcor_lane_join``): each segment is a module of its own
@@ -452,8 +454,87 @@ six-operand power sum as four operands (a high square and its low square do
 not overlap, so each part's pair is one operand), reduced in carry-save
 form to two and added in the same conditional sums of 8-bit segments, with
 the adder modules in a file of their own. It passed the unit benches and
-the grade's bench (14 of 14 items), took 586,310 um2 at synthesis, and
-read +0.170 ns after the clock tree and -0.067 ns at global routing (A8:
-+0.097 and -0.265 ns). A8 closed first, so A9 was stopped after detailed
-routing and is not the grade's RTL; it stays a known margin on the peak
-tracker's power sum.
+the grade's bench (14 of 14 items) and took 41,637 logic cells and
+586,310 um2 at synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Hold, fast (ns)
+   * - clock tree, after repair
+     - +0.170
+     - +0.05
+   * - global route, after three repair rounds
+     - -0.067
+     - \-
+   * - detailed route, extracted
+     - -0.264 (the repair session read -0.098)
+     - +0.019
+   * - first repair round, extracted again
+     - +0.234
+     - +0.030
+
+The worst routed paths were the inputs ``meas_valid`` to the sequencer's
+``framing_events_q`` and the formatter's ``write_valid`` (-0.09 ns by
+``scripts/f150/time_release.tcl``). The run ended in its first repair
+round, as that round was writing its database: its make was stopped
+together with a development job. A8 had closed by then and was taken as
+the grade, so A9 is not the grade's RTL; it stays a known margin of about
+0.1 ns on the peak tracker's power sum.
+
+A8's sign-off and the release run S12
+-------------------------------------
+
+``signoff run signoff/rcor_f150.toml`` on A8's database, without
+``--record`` and with release 1.1's routed database from S11 as the frozen
+start, passed 29 checks, DRC (2,184 s) among them, and failed slack and
+rebuilt only on their pending rows (``nothing fails under the pending row``),
+which it made stale; record stayed open. Its hand-off views were then made
+from A8's database (``make f150-handoff-references``,
+``make f150-handoff-commit``), and the pending rows were removed (commit
+7dbf281).
+
+The project's scripts were run on A8's database in its development build:
+the tied-input check and its failing demonstration, the floorplan check,
+measures, pass latency, four-state and scan shift passed through make, and
+the slice check passed 53 items when run directly on ``final.odb`` (through
+make, a thread count given on the command line made the stages' signatures
+differ, so the stages started again; those starts were stopped, and S12
+ran every script through make).
+
+Run S12 is one uninterrupted ``make signoff`` of commit 7dbf281 in a clean
+clone with an empty build folder and an empty HOME, started at 10:08 UTC.
+The grade's flow ran at 6 threads beside release 1.0's flow and the ECO,
+and every stage gave A8's figures; its routed database has A8's SHA-256
+(c60563f5...). Release 1.0's (887c48e9...) and release 1.1's (fad75631...)
+are S11's. ``make signoff`` ended after 2 hours 3 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS rcor: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS rcor_eco1: 32 passed; not applicable: levels, record
+   SIGNOFF PASS rcor_f150: 31 passed; not applicable: levels, faults, record
+   signoff: the three sign-off configurations and every project script passed
+
+``make signoff-release`` over the same build ended 15 minutes later:
+
+.. code-block:: text
+
+   SIGNOFF PASS rcor: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS rcor_eco1: 33 passed; not applicable: levels
+   SIGNOFF PASS rcor_f150: 32 passed; not applicable: levels, faults
+
+Each record check passed 16 of 16 figures against the rows that the first
+run wrote, and each rebuilt check found the committed views equal to the
+built ones.
+
+The grade's figures in S12 equal the development sign-off's, figure for
+figure, but the simulation time: setup +0.10878 ns, hold +0.037097 ns, 95.65
+mW, 863,168 um2 of cells, 3,523,704 um of wire, 22,076 timed endpoints.
+The hand-off views' SHA-256 sums (``handoff/1.2/SHA256SUMS``), the GDS and
+the three SPEF views among them, are the same for A8's development build and
+S12's, so those views carry no time of writing. The check lines of S12's six
+sign-off runs are in ``runs/s12/``.
+

@@ -343,12 +343,23 @@ does not produce.
      - `Runs of the 150 MHz grade <grade_f150.rst>`_
    * - A9
      - A8 with the peak tracker's power sum in carry-save form, not committed
-     - post-route repair
+     - first post-route repair round (stopped)
      - 41,637
-     - see the run's section
-     - \-
-     - \-
+     - +0.234
+     - 0.00
+     - +0.030 (fast)
      - 0
      - 0
      - 586,310 at synthesis
      - `Runs of the 150 MHz grade <grade_f150.rst>`_
+   * - S12
+     - 7dbf281, one clean clone, uninterrupted
+     - GDS of 1.0, 1.1 and 1.2, three sign-offs, ``--release``
+     - 37,180, 37,221 and 41,208
+     - +0.328, +0.327 and +0.109
+     - 0.00
+     - +0.006, +0.025 and +0.037 (fast)
+     - 0
+     - 0
+     - 730,439, 730,739 and 863,168 routed
+     - `Runs of the 150 MHz grade <grade_f150.rst>`_ (releases 1.0, 1.1 and 1.2)

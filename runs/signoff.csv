@@ -27,3 +27,17 @@ rcor_eco1,setup_slack_ns,0.32739
 rcor_eco1,synth_cells,39893
 rcor_eco1,timed_endpoints,19066
 rcor_eco1,wire_length_um,2.88705e+06
+rcor_f150,bench_tile_cycles,9438
+rcor_f150,cell_area_um2,863168
+rcor_f150,core_area_um2,2.45751e+06
+rcor_f150,die_area_um2,2.52047e+06
+rcor_f150,excepted_endpoints,1570
+rcor_f150,exceptions,14
+rcor_f150,hold_slack_ns,0.037097
+rcor_f150,max_delays_ns,26.666
+rcor_f150,period_ns,6.666
+rcor_f150,power_mw,95.6507
+rcor_f150,setup_slack_ns,0.108782
+rcor_f150,synth_cells,44475
+rcor_f150,timed_endpoints,22076
+rcor_f150,wire_length_um,3.5237e+06

@@ -8,52 +8,39 @@ scan and one from the stored reference) it takes both 2D FFTs, multiplies the
 measurement spectrum by the conjugate of the reference spectrum, transforms
 the product back and reports the correlation peak, with 8 fractional bits on
 each axis, as one 64-bit result word. The block is one flat level, `rcor`,
-with 37,180 logic cells (39,618 in the 150 MHz grade) and eight 256x32
+with 37,180 logic cells (41,208 in the 150 MHz grade) and eight 256x32
 two-port SRAMs.
 
-![Routed rcor: the eight SRAMs in two rows along the long edges, the engine between them](runs/layout.png)
+![Routed rcor, 150 MHz grade: the eight SRAMs in two rows along the long edges, the engine between them](runs/layout_f150.png)
 
-Routed layout of release 1.1 (run S11), drawn from its GDS by
-`scripts/layout_png.py`.
+Routed layout of release 1.2, the 150 MHz grade (run S12), drawn from its
+GDS by `scripts/layout_png.py`; release 1.1's (run S11) is
+`runs/layout.png`.
 
-**Signed off, releases 1.0 and 1.1. Not signed off, the 150 MHz grade
-(release 1.2 when it is).** Each release is named by its commit; the
-repository keeps no tags.
+**Signed off: releases 1.0, 1.1 and 1.2 (the 150 MHz grade).** Each release
+is named by its commit; the repository keeps no tags.
 
 | Release | Commit | Release run | Configuration | Change |
 |---|---|---|---|---|
-| 1.2 (open) | none yet | none yet | `signoff/rcor_f150.toml` | a 150 MHz grade of release 1.1's function on the same die and pins, built anew from synthesis |
+| 1.2 | 7dbf281 | S12 | `signoff/rcor_f150.toml` | a 150 MHz grade of release 1.1's function on the same die and pins, built anew from synthesis |
 | 1.1 | df00da7 | S11 | `signoff/rcor_eco1.toml` | a CLEAR restarts SAT_COUNT, FRAME_COUNT, PAIRS and the sticky flags from the events of its own core cycle; an ECO on 1.0's routed database |
 | 1.0 | 6a9d2af | S10 | `signoff/rcor.toml` | first release |
 
-Run S11 is `make signoff` in a clean clone with an empty build folder. It
-rebuilt release 1.0 from synthesis to GDS, its routed database byte for byte
-S10's, and then the release 1.1 ECO. The build began at commit b47b813 and
-stopped twice in the ECO's repair stage, first on a missing report folder
-and then because the sign-off command found two copied gates over the fanout
-limit. Each fix was committed and pulled into the same clone, and
-`make signoff` went on from the stages whose inputs had changed; the last
-commit, df00da7, also brought release 1.1's Liberty views as that build made
-them. Every stage before the ECO's repair has the same inputs at df00da7 as
-at b47b813. The final `make signoff` at df00da7 ended with
-`SIGNOFF PASS rcor: 30 passed` (not applicable: frozen, levels, faults,
-record) and `SIGNOFF PASS rcor_eco1: 32 passed` (not applicable: levels, and
-record, which both runs write), and the slice
-check, measures, pass latency, four-state and scan shift simulations passed
-on both databases. `make signoff-release` over the same build then gave `SIGNOFF PASS rcor: 31 passed` (not applicable: frozen, levels, faults) and `SIGNOFF PASS rcor_eco1: 33 passed` (not applicable: levels), each with its record check passing 16 of 16 figures against `runs/signoff.csv` and its rebuilt check finding the committed views equal to the built ones, so nothing of releases 1.0 and 1.1 is open. The figures of
-releases 1.0 and 1.1 below are S11's.
-
-The 150 MHz grade (`signoff/rcor_f150.toml`, clk_core at 6.666 ns) is not
-signed off yet. Its run A8 (lane joins in conditional sums of 8-bit segment
-modules, and a post-route repair that only sizes cells for setup) closed in
-the flow at +0.109 ns of setup and +0.037 ns of fast hold, and a development
-`signoff run` on that database passed every check it had finished (slack,
-clocks, frozen footprint, equivalence, gate simulation, IR drop, LVS among
-them), failing only on the pending rows that the passing items made stale.
-Its hand-off views, committed under `handoff/1.2`, are A8's; the release
-run, one clean `make signoff` of one commit, had not ended when this was
-written. Until it has, the grade's figures below are older runs', each named
-(Runs of the 150 MHz grade, `runs/grade_f150.rst`).
+Run S12 is one uninterrupted `make signoff` of commit 7dbf281 in a clean
+clone with an empty build folder and an empty HOME, with nothing pulled in.
+It rebuilt release 1.0 from synthesis to GDS (routed database SHA-256
+887c48e9…, S11's byte for byte), the release 1.1 ECO (fad75631…, S11's) and
+the 150 MHz grade from synthesis (c60563f5…, the same bytes as its
+development run A8), and ended with `SIGNOFF PASS rcor: 30 passed` (not
+applicable: frozen, levels, faults, record), `SIGNOFF PASS rcor_eco1: 32
+passed` (not applicable: levels, record) and `SIGNOFF PASS rcor_f150: 31
+passed` (not applicable: levels, faults, record, which the run writes with
+`--record`). The slice check, measures, pass latency, four-state and scan
+shift simulations passed on all three databases, and on the grade the
+tied-input check and its failing demonstration on release 1.0's netlist.
+`make signoff-release` over the same build then gave `SIGNOFF PASS rcor: 31 passed` (not applicable: frozen, levels, faults), `SIGNOFF PASS rcor_eco1: 33 passed` (not applicable: levels) and `SIGNOFF PASS rcor_f150: 32 passed` (not applicable: levels, faults), each with its record check passing 16 of 16 figures against `runs/signoff.csv` and its rebuilt check finding the committed views equal to the built ones, so nothing of releases 1.0, 1.1 and 1.2 is open. `make signoff` took 2 hours 3 minutes and `make signoff-release` 15 minutes. The grade's rows of `runs/signoff.csv` and the rewritten hand-off manifests and guides are those that S12 wrote; check lines of its six sign-off runs are in `runs/s12/`. The figures below are S12's; those of releases 1.0 and
+1.1 equal S11's, whose run and its history are in Release 1.1 ECO runs
+(`runs/eco1.rst`).
 
 ## Targets and results
 
@@ -71,24 +58,24 @@ before the first physical run (`signoff/rcor_eco1.toml`):
 
 The specification's limits, for the three builds:
 
-| Target | Limit | 150 MHz grade, not signed off (A4's sign-off run unless named) | Release 1.1 (S11) | Release 1.0 (S10, and S11's rebuild) |
+| Target | Limit | Release 1.2, 150 MHz grade (S12) | Release 1.1 (S11, S12) | Release 1.0 (S10, S11, S12) |
 |---|---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.23 ns uncertainty | 7.518 ns (6.666 ns for the grade) | +0.034 ns; A5 -0.161 ns and A6 -0.237 ns (flow's final and repair reports), on the lanes' byte joins | +0.327 ns (the same lane path) | +0.328 ns (a lane's byte product, `g_lane[0].u_lane/twiddle_re_q[11]` to `half_rr_high_q[18]`) |
-| Hold, every corner and mode | 0 ns | +0.031 ns fast, +0.077 ns typical, +0.141 ns slow | +0.025 ns fast, +0.070 ns typical, +0.125 ns slow | +0.006 ns fast (port `meas_data[0]`), +0.029 ns typical, +0.067 ns slow |
+| clk_core setup, slow corner, 5% OCV, 0.23 ns uncertainty | 7.518 ns (6.666 ns for the grade) | +0.109 ns (`u_crossbar_east/g_bank[0].data_route_q[2]` to `u_peak/capture_data_q[0]`) | +0.327 ns (the same lane path as 1.0) | +0.328 ns (a lane's byte product, `g_lane[0].u_lane/twiddle_re_q[11]` to `half_rr_high_q[18]`) |
+| Hold, every corner and mode | 0 ns | +0.037 ns fast (port `meas_data[31]`), +0.092 ns typical, +0.149 ns slow | +0.025 ns fast, +0.070 ns typical, +0.125 ns slow | +0.006 ns fast (port `meas_data[0]`), +0.029 ns typical, +0.067 ns slow |
 | Slew, capacitance, fanout (library limits) | 2.5 ns, 300 fF, 8 at slow | 0 pins over | 0 pins over | 0 pins over |
-| Clock slew at the typical corner | 150 ps | 104 ps; port skew 0.769 ns against 0.5 ns at slow (fails, two scan chain ends) | 128 ps | 128 ps |
+| Clock slew at the typical corner | 150 ps | 79 ps; port skew 0.202 ns at slow (at most 0.5) | 128 ps | 128 ps |
 | Cycles from first sample to result | at most 9,800 | 9,438 (bench `workload`) | 9,426 (bench `workload`) | 9,426 |
 | Read address to bank write | at most 12 cycles | 12 (`scripts/latency.sh` on the grade's sources) | 11 (`scripts/latency.sh`) | 11 |
-| Logic cells | about 31,000 (ceiling 62,000) | 39,618 at synthesis; 56,766 placed cells without fill | 37,221 at synthesis; 51,331 placed cells without fill | 37,180 at synthesis; 51,290 placed cells without fill |
+| Logic cells | about 31,000 (ceiling 62,000) | 41,208 at synthesis; 59,177 placed cells without fill | 37,221 at synthesis; 51,331 placed cells without fill | 37,180 at synthesis; 51,290 placed cells without fill |
 | Outline | 4:1 die, at most 2,530,000 um2 | release 1.1's die and pins (frozen check, 4 of 4 items) | die 3,175.20 x 793.80 um, as 1.0 | die 3,175.20 x 793.80 um (4.0000:1, 2,520,474 um2) |
-| Static IR drop | 3% per rail | 0.18% | 0.16% | 0.16% |
-| Power on the workload, typical corner | (no limit) | 94.1 mW at 150 MHz | 68.4 mW | 68.4 mW |
-| DRC, LVS | clean | DRC clean (0 violations); LVS match | 862 KLayout rules clean; LVS match (136,392 instances, 51,935 nets, 231 ports) | 862 rules clean; LVS match (136,370 instances) |
-| Scan | four chains within 10% | four chains of 1,232 to 1,233 flops; shift simulation not run on the grade yet | four chains of 1,043 to 1,044 flops; shift simulation passes on the final netlist | the same |
-| Slice placement | two rows, bit order | not checked on the grade yet | holds (`make eco-slice-check`) | holds (`make slice-check`) |
+| Static IR drop | 3% per rail | 0.29% | 0.16% | 0.16% |
+| Power on the workload, typical corner | (no limit) | 95.7 mW at 150 MHz | 68.4 mW at 133 MHz | 68.4 mW at 133 MHz |
+| DRC, LVS | clean | 862 KLayout rules clean; LVS match (137,941 instances, 59,778 nets, 231 ports) | 862 KLayout rules clean; LVS match (136,392 instances, 51,935 nets, 231 ports) | 862 rules clean; LVS match (136,370 instances) |
+| Scan | four chains within 10% | four chains of 1,232 to 1,233 flops; shift simulation passes on the final netlist | four chains of 1,043 to 1,044 flops; shift simulation passes on the final netlist | the same |
+| Slice placement | two rows, bit order | holds (`make f150-slice-check`) | holds (`make eco-slice-check`) | holds (`make slice-check`) |
 | Coverage | 90% of lines and branches | 99.78% and 99.71% | 99.77% and 99.70% | 99.77% and 99.70% |
 | Mutants | 85% (26 of 30), 70% in control | 29 of 30, 16 of 20 | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 |
-| Hand-off views | rebuilt views equal the committed ones | none committed (`signoff/pending`) | `handoff/1.1` rebuilt byte for byte | `handoff/` rebuilt byte for byte |
+| Hand-off views | rebuilt views equal the committed ones | `handoff/1.2` rebuilt byte for byte (LEF, SDC) and entry for entry (Liberty) | `handoff/1.1` rebuilt byte for byte | `handoff/` rebuilt byte for byte |
 
 ## What is closed and what is open
 
@@ -100,28 +87,31 @@ full size; the bench (eight runs for 1.0, nine for 1.1 with `+test=clear`,
 which fails on 1.0's counters as the sign-off command's fault check shows);
 the flow from synthesis to GDS with its own stages, each restarted by the
 content of its inputs and repeating exactly at a fixed thread count; the
-release 1.1 ECO (`eco/README.rst`, `runs/eco1.rst`); both sign-offs; the
-hand-off views of both releases; the project's own scripts and the CI. For
-the 150 MHz grade: its design note (`doc/grade_150.rst`, with release 1.1
-timed at 6.666 ns), its RTL patch and bench patch (ten runs, with
-`+test=stop_first`), its review (`doc/design_review.rst`), its flow to GDS
-with the tied-input fix at synthesis and the repair stage inside the chain,
-its sign-off configuration, and its unit benches in CI. GDS and hand-off
-SPEF views are now written without a time of writing, for all three builds.
+release 1.1 ECO (`eco/README.rst`, `runs/eco1.rst`); the three sign-offs;
+the hand-off views of the three releases; the project's own scripts and the
+CI. For the 150 MHz grade (release 1.2): its design note
+(`doc/grade_150.rst`, with release 1.1 timed at 6.666 ns), its RTL patch and
+bench patch (ten runs, with `+test=stop_first`), its review
+(`doc/design_review.rst`), its flow to GDS with the tied-input fix at
+synthesis and the repair stage inside the chain, its sign-off configuration
+with the frozen footprint of release 1.1, its hand-off views and its unit
+benches in CI. GDS and hand-off SPEF views are written without a time of
+writing, for all three builds: the grade's hand-off sums, GDS and SPEF
+included, are the same for its development build A8 and for S12, and S12
+rewrote the manifests of releases 1.0 and 1.1 with their new hashes.
 
 Open:
 
-- The 150 MHz grade is not signed off until its release run has passed.
-  Run A8 closed in the flow (+0.109 ns setup, +0.037 ns fast hold); the
-  project's scan shift, slice, measures and four-state scripts have not yet
-  run on an A8 database.
+- Release 1.2's setup margin is +0.109 ns, on one crossbar-to-peak path
+  whose capture clock arrives 0.54 ns ahead of its launch. A trial (run A9,
+  not committed) with the peak tracker's power sum in carry-save form read
+  +0.234 ns after its first post-route repair round, but was not finished.
 - The grade's mutant draws leave mutant 3 of 30 over all modules and 97,
   99, 106 and 109 of 20 in control logic. They are the mutations of release
   1.0's survivors 3, 97, 99, 107 and 110, but the proofs in `tests/formal`
   were made on release 1.0's RTL and were not run on the grade's.
-- The committed manifests of releases 1.0 and 1.1 still hold S11's hashes
-  of its time-stamped GDS and SPEF views; the next `make signoff` rewrites
-  them.
+- The grade starts at 55.1% utilization on the 133 MHz die (its floorplan
+  check's window is 52% to 56%), 66.5% after routing.
 
 - Mutants 3, 23, 30, 97, 99, 107 and 110 survive the sign-off command's
   draw for both releases. `make mutant-proofs` (`tests/formal`) proves each
@@ -131,7 +121,8 @@ Open:
 - Release 1.0's fast-corner hold is +0.006 ns on the path from port
   `meas_data[0]`; release 1.1 has a delay cell there (+0.025 ns).
 - S11 is not one uninterrupted clean build of one commit: it continued in the
-  same clone across the two repair-stage fixes (above).
+  same clone across two repair-stage fixes (`runs/eco1.rst`). S12 is, and it
+  rebuilt S11's two databases byte for byte.
 - Release 1.0's post-route repair stage (`flow/eco.tcl`, `make eco`) is still
   outside the chain to `final.odb`, which needed no repair.
 - The hand-off SDC names a register of each clock as the reference of the
@@ -202,4 +193,4 @@ release 1.0's flow on 14 of the machine's 15 cores.
 | `scripts/` | checks, reports and pictures |
 | `signoff/` | sign-off configurations of the three releases, the specification's limits of both grades, pending items |
 | `handoff/` | generated hand-off views of release 1.0, of release 1.1 in `handoff/1.1` and of release 1.2 in `handoff/1.2`, each with its manifest and guide |
-| `runs/` | run table and records, the sign-off figures (`signoff.csv`) |
+| `runs/` | run table and records, the sign-off figures (`signoff.csv`), layout pictures of releases 1.1 and 1.2, and the check lines of release run S12's sign-off runs (`runs/s12/`) |
