@@ -168,9 +168,10 @@ Known limits and open items of the grade
   sequencer) of 30 over all modules, and 97, 99, 106 and 109 of 20 in
   control logic. They are the mutations of release 1.0's survivors 3, 97,
   99, 107 and 110, but the proofs in
-  ``tests/formal`` were made on release 1.0's RTL and were not run on the
-  grade's, and mutant 3's argument counts the lane's stages, which the grade
-  changes.
+  ``tests/formal`` were made on release 1.0's RTL, and mutant 3's argument
+  counts the lane's stages, which the grade changes. Run on the grade's RTL,
+  the proof runner stops before any proof, because mutant 23's change no
+  longer matches the peak tracker's capture.
 * ABC's area script, with which synthesis maps, ignores the delay target,
   so each add inside a module is mapped as a ripple chain. The lanes' joins
   are built from 8-bit segment modules for that reason; the other adds, the

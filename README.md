@@ -109,7 +109,10 @@ Open:
 - The grade's mutant draws leave mutant 3 of 30 over all modules and 97,
   99, 106 and 109 of 20 in control logic. They are the mutations of release
   1.0's survivors 3, 97, 99, 107 and 110, but the proofs in `tests/formal`
-  were made on release 1.0's RTL and were not run on the grade's.
+  were made on release 1.0's RTL. Run on the grade's RTL (`RTL_DIR` set to
+  S12's `build/f150/src/rtl`), the runner stops before any proof, because
+  mutant 23's change no longer matches the peak tracker's capture; the
+  grade needs its own mutant copies and proofs.
 - The grade starts at 55.1% utilization on the 133 MHz die (its floorplan
   check's window is 52% to 56%), 66.5% after routing.
 
