@@ -371,10 +371,25 @@ include flow/handoff.mk
 include flow/eco1.mk
 include flow/f150.mk
 
-# Formal proofs that the surviving mutants are invisible at the ports (outside CI, about 7 minutes)
-.PHONY: mutant-proofs mutant-proofs-fail
+# Formal proofs that the surviving mutants are invisible at the ports (outside CI, about 5 to 7
+# minutes each): release 1.0's RTL, release 1.1's (the ECO sources) and release 1.2's (the grade's)
+.PHONY: mutant-proofs mutant-proofs-eco1 mutant-proofs-f150 mutant-proofs-f150-fail mutant-proofs-fail
 mutant-proofs:
 	BUILD_DIR= bash tests/formal/run.sh
+
+mutant-proofs-eco1: eco-sources
+	BUILD_DIR= bash tests/formal/run.sh --release 1.1
+
+mutant-proofs-f150: f150-sources
+	BUILD_DIR= bash tests/formal/run.sh --release 1.2
+
+# Release 1.2's proofs must fail with release 1.1's lane stages and drain
+mutant-proofs-f150-fail: f150-sources
+	if FORMAL_DEFINES="-D LANE_OUTPUT=9 -D LANE_DEPTH=6 -D DRAIN=11" BUILD_DIR=build/formal-1.2-fail \
+	  bash tests/formal/run.sh --release 1.2 > build/formal-1.2-fail.log 2>&1; then \
+	  echo "mutant-proofs-f150-fail: the grade's proofs passed with release 1.1's structure"; exit 1; fi
+	grep -E "^formal: (lane_pair|lane_valid) +FAIL" build/formal-1.2-fail.log
+	@echo "mutant-proofs-f150-fail: the grade's proofs fail with release 1.1's structure, as they must"
 
 # The runner must fail on a mutant that the ports can see
 mutant-proofs-fail:

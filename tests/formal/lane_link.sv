@@ -153,12 +153,12 @@ module lane_link (
     .cfg_edges_in_reset ()
   );
 
-  // Check each lane's out_valid against the sequencer's stage-9 valid bit
+  // Check each lane's out_valid against the sequencer's valid bit at the lane output stage
   always_comb begin
     if (first_step) begin
       assume (!rst_n);
     end else begin
-      assert (lane_out_valid == u_sequencer.lane_valid_q[9]);
+      assert (lane_out_valid == u_sequencer.lane_valid_q[`LANE_OUTPUT]);
     end
   end
 

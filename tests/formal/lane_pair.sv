@@ -18,11 +18,11 @@ module lane_pair (
 );
 
   // Count the steps
-  logic [2:0] step = 3'd0;
+  logic [3:0] step = 4'd0;
 
   always_ff @(posedge clk) begin
-    if (step != 3'd7) begin
-      step <= step + 3'd1;
+    if (step != 4'd15) begin
+      step <= step + 4'd1;
     end
   end
 
@@ -36,12 +36,12 @@ module lane_pair (
 
   always_comb begin
     for (int copy = 0; copy < 2; copy++) begin
-      in_valid[copy] = step == 3'd0 ? pair_valid : own_valid[copy];
-      in_mode[copy] = step == 3'd0 ? pair_mode : own_mode[copy];
-      in_halve[copy] = step == 3'd0 ? pair_halve : own_halve[copy];
-      in_a[copy] = step == 3'd0 ? pair_a : own_a[copy];
-      in_b[copy] = step == 3'd0 ? pair_b : own_b[copy];
-      in_twiddle[copy] = step == 3'd0 ? pair_twiddle : own_twiddle[copy];
+      in_valid[copy] = step == 4'd0 ? pair_valid : own_valid[copy];
+      in_mode[copy] = step == 4'd0 ? pair_mode : own_mode[copy];
+      in_halve[copy] = step == 4'd0 ? pair_halve : own_halve[copy];
+      in_a[copy] = step == 4'd0 ? pair_a : own_a[copy];
+      in_b[copy] = step == 4'd0 ? pair_b : own_b[copy];
+      in_twiddle[copy] = step == 4'd0 ? pair_twiddle : own_twiddle[copy];
     end
   end
 
@@ -74,7 +74,7 @@ module lane_pair (
   logic [1:0] reset_seen_q;
 
   always_ff @(posedge clk) begin
-    if (step == 3'd0) begin
+    if (step == 4'd0) begin
       pair_valid_q <= in_valid;
       reset_seen_q <= ~rst_n;
     end else begin
@@ -83,7 +83,7 @@ module lane_pair (
   end
 
   always_comb begin
-    if (step == 3'd0) begin
+    if (step == 4'd0) begin
       assume (rst_n[0] == rst_n[1]);
 `ifdef PAIR_ZERO
       assume (pair_a == 32'd0 && pair_b == 32'd0);
@@ -97,7 +97,7 @@ module lane_pair (
   // A pair of zeros gives neither a top bit nor a saturation in any mode, and a butterfly on
   // twiddle entry 0 (32767, 0) cannot saturate, whatever its data and halving.
   always_comb begin
-    if (step == 3'd6 && out_valid[0]) begin
+    if (step == 4'(`LANE_DEPTH) && out_valid[0]) begin
 `ifdef PAIR_ZERO
       assert (!out_top_bit[0] && out_saturations[0] == 2'd0);
 `endif
@@ -107,9 +107,9 @@ module lane_pair (
     end
   end
 
-  // Check that a valid output six edges on comes from the shared pair alone
+  // Check that a valid output LANE_DEPTH edges on comes from the shared pair alone
   always_comb begin
-    if (step == 3'd6) begin
+    if (step == 4'(`LANE_DEPTH)) begin
       for (int copy = 0; copy < 2; copy++) begin
         if (out_valid[copy]) begin
           assert (pair_valid_q[copy] && !reset_seen_q[copy] && rst_n[copy]);

@@ -7,7 +7,8 @@ import re
 import shutil
 import sys
 
-# Each change reproduces one mutant of the sign-off draw (mutants/mutants.csv) as RTL text.
+# Each change reproduces one mutant of the sign-off draw (mutants/mutants.csv) as RTL text, and is
+# named by its number in release 1.0's draw.
 # The text to replace must occur exactly once, so an edit of the RTL stops the run here.
 MUTANTS = {
     "3": ("rcor_sequencer.sv", [(
@@ -90,12 +91,25 @@ def mutate(rtl, out, name):
     print(f"mutate: mutant {name} in {target}")
 
 
+# The changes that each release's draw leaves alive. Release 1.2's draw numbers its mutants of the
+# same RTL lines differently (its mutants/mutants.csv): its 106 and 109 are changes 107 and 110, and
+# changes 23 and 30 are caught there. The fault is a change that the ports can see.
+RELEASES = {
+    "1.0": ["3", "23", "30", "97", "99", "107", "110", "fault"],
+    "1.1": ["3", "23", "30", "97", "99", "107", "110", "fault"],
+    "1.2": ["3", "97", "99", "107", "110"],
+}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", type=pathlib.Path, required=True)
     parser.add_argument("--out", type=pathlib.Path, required=True)
-    parser.add_argument("mutants", nargs="*", default=sorted(MUTANTS))
+    parser.add_argument("--release", choices=sorted(RELEASES), default="1.0")
+    parser.add_argument("mutants", nargs="*")
     args = parser.parse_args()
+    if not args.mutants:
+        args.mutants = RELEASES[args.release]
 
     # Copy the original RTL beside the mutants
     args.out.mkdir(parents=True, exist_ok=True)
@@ -104,6 +118,8 @@ def main():
     for name in args.mutants:
         if name not in MUTANTS:
             sys.exit(f"mutate: unknown mutant {name}")
+        if name not in RELEASES[args.release]:
+            sys.exit(f"mutate: change {name} is not made for release {args.release}")
         mutate(args.rtl, args.out, name)
 
 

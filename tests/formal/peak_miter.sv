@@ -61,6 +61,11 @@ module peak_miter (
   end
 
   `define SAME(name) (original.name == mutant.name)
+`ifdef CAPTURE_PICK
+  `define SAME_PICK `SAME(capture_pick_q)
+`else
+  `define SAME_PICK 1'b1
+`endif
 
   // Registers that the mutants below leave equal
   logic same_control;
@@ -75,7 +80,7 @@ module peak_miter (
 
   assign same_pipeline = `SAME(pending_valid_q) && `SAME(pending_index_q[0]) && `SAME(pending_index_q[1])
                       && `SAME(pending_index_q[2]) && `SAME(capture_valid_q) && `SAME(capture_neighbour_q)
-                      && `SAME(capture_index_q) && `SAME(capture_mask_q) && `SAME(capture_pick_q)
+                      && `SAME(capture_index_q) && `SAME(capture_mask_q) && `SAME_PICK
                       && `SAME(second_half_q) && `SAME(product_active_q) && `SAME(product_candidate_q)
                       && `SAME(product_index_q) && `SAME(product_half_q) && `SAME(power_active_q)
                       && `SAME(power_candidate_q) && `SAME(power_index_q) && `SAME(power_half_q)

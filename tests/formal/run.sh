@@ -4,17 +4,59 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/formal
-rtl=${RTL_DIR:-$root/rtl}
-out=${BUILD_DIR:-$root/build/formal}
 jobs=${JOBS:-2}
 limit=${PROOF_SECONDS:-600}
 
-fault=0
-if [ "${1:-}" = "--fault" ]; then
-  fault=1
-elif [ $# -ne 0 ]; then
-  echo "usage: $0 [--fault]"
+usage() {
+  echo "usage: $0 [--release 1.0|1.1|1.2] [--fault]"
   exit 2
+}
+
+fault=0
+release=1.0
+while [ $# -ne 0 ]; do
+  case "$1" in
+    --fault) fault=1 ;;
+    --release) [ $# -ge 2 ] || usage; release=$2; shift ;;
+    *) usage ;;
+  esac
+  shift
+done
+
+# Each release's RTL and the facts of its structure that the miters name. The lane outputs are
+# taken at the sequencer's valid stage LANE_OUTPUT, LANE_DEPTH edges after the lane input (stage 3),
+# and a pass that writes waits DRAIN steps after its last read. Release 1.1 removed the sequencer's
+# clear_q, and release 1.2 the peak tracker's capture_pick_q and put one more stage in the lanes.
+# A wrong figure fails lane_pair or lane_valid rather than passing.
+case "$release" in
+  1.0)
+    rtl=${RTL_DIR:-$root/rtl}
+    defines="-D LANE_OUTPUT=9 -D LANE_DEPTH=6 -D DRAIN=11 -D CLEAR_Q -D CAPTURE_PICK"
+    ;;
+  1.1)
+    rtl=${RTL_DIR:-$root/build/eco/src/rtl}
+    defines="-D LANE_OUTPUT=9 -D LANE_DEPTH=6 -D DRAIN=11 -D CAPTURE_PICK"
+    ;;
+  1.2)
+    rtl=${RTL_DIR:-$root/build/f150/src/rtl}
+    defines="-D LANE_OUTPUT=10 -D LANE_DEPTH=7 -D DRAIN=12"
+    ;;
+  *) usage ;;
+esac
+# FORMAL_DEFINES replaces them, to show that the proofs fail on a wrong structure
+defines=${FORMAL_DEFINES:-$defines}
+if [ "$release" = 1.0 ]; then
+  out=${BUILD_DIR:-$root/build/formal}
+else
+  out=${BUILD_DIR:-$root/build/formal-$release}
+fi
+if [ "$fault" -eq 1 ] && [ "$release" = 1.2 ]; then
+  echo "FAIL formal: the fault mutant is made on the peak tracker of releases 1.0 and 1.1 only"
+  exit 2
+fi
+if [ ! -f "$rtl/rcor.sv" ]; then
+  echo "FAIL formal: no RTL of release $release in $rtl (make eco-sources or f150-sources makes it)"
+  exit 1
 fi
 
 # Check the tools
@@ -29,11 +71,14 @@ done
 src=$out/src
 rm -rf "$src"
 mkdir -p "$src"
-if ! python3 "$here/mutate.py" --rtl "$rtl" --out "$src"; then
+if ! python3 "$here/mutate.py" --release "$release" --rtl "$rtl" --out "$src"; then
   echo "FAIL formal: the mutants could not be made"
   exit 1
 fi
-cp "$here"/*.sby "$here"/*.eqy "$here"/*.sv "$here"/*.v "$here"/*.ys "$here/reset_checks.py" "$src/"
+cp "$here"/*.sv "$here"/*.v "$here/reset_checks.py" "$src/"
+for setup in "$here"/*.sby "$here"/*.eqy "$here"/*.ys; do
+  sed "s/@RELEASE_DEFINES@/$defines/g" "$setup" > "$src/$(basename "$setup")"
+done
 cp "$root/tests/unit/models/sg13g2_slgcp_1.sv" "$src/"
 
 # Proofs, each a name and a command run in $src
@@ -43,17 +88,29 @@ add() {
   commands+=("$2")
 }
 
+# Release 1.2's draw numbers changes 107 and 110 as its mutants 106 and 109, and its proofs are
+# named by those numbers
+if [ "$release" = 1.2 ]; then
+  m107=m106
+  m110=m109
+else
+  m107=m107
+  m110=m110
+fi
+
 if [ "$fault" -eq 1 ]; then
   add peak_fault "sby -f -d $out/peak_fault peak.sby fault"
 else
   # Longest first, so that the short ones fill in beside them
   add cdc_m99 "sby -f -d $out/cdc_m99 cdc.sby m99"
-  add peak_m107 "sby -f -d $out/peak_m107 peak.sby m107"
+  add peak_$m107 "sby -f -d $out/peak_$m107 peak.sby m107"
   add crossbar_write "eqy -j 1 -f -d $out/crossbar_write crossbar.eqy"
-  add peak_m110 "sby -f -d $out/peak_m110 peak.sby m110"
+  add peak_$m110 "sby -f -d $out/peak_$m110 peak.sby m110"
   add window_address "eqy -j 1 -f -d $out/window_address window.eqy"
-  add peak_m23 "sby -f -d $out/peak_m23 peak.sby m23"
-  add seq_m30 "sby -f -d $out/seq_m30 seq.sby m30"
+  if [ "$release" != 1.2 ]; then
+    add peak_m23 "sby -f -d $out/peak_m23 peak.sby m23"
+    add seq_m30 "sby -f -d $out/seq_m30 seq.sby m30"
+  fi
   add seq_m3 "sby -f -d $out/seq_m3 seq.sby m3"
   add lane_pair "sby -f -d $out/lane_pair lane.sby pair"
   add lane_zero "sby -f -d $out/lane_zero lane.sby zero"
@@ -93,6 +150,7 @@ run_proof() {
 
 # Run up to $jobs proofs at once. A k-induction proof runs its base case and its induction step
 # as two solver processes, so two proofs at once keep to four threads.
+echo "formal: release $release, RTL $rtl, $defines"
 echo "formal: ${#names[@]} proofs in $out, $jobs at a time, $limit s each at most"
 started=$(date +%s)
 for index in "${!names[@]}"; do
@@ -127,7 +185,7 @@ done
 
 echo "formal: $(( $(date +%s) - started )) s in all"
 if [ "$failed" -ne 0 ]; then
-  echo "FAIL formal: $failed of ${#names[@]} proofs did not pass"
+  echo "FAIL formal: $failed of ${#names[@]} proofs of release $release did not pass"
   exit 1
 fi
-echo "PASS formal: ${#names[@]} proofs"
+echo "PASS formal: ${#names[@]} proofs of release $release"

@@ -247,6 +247,11 @@ module seq3_miter (
   end
 
   `define SAME(name) (original.name == mutant.name)
+`ifdef CLEAR_Q
+  `define SAME_CLEAR `SAME(clear_q)
+`else
+  `define SAME_CLEAR 1'b1
+`endif
 
   localparam logic [2:0] PhaseIdle = 3'd0;
   localparam logic [2:0] PhaseLoad = 3'd1;
@@ -267,8 +272,8 @@ module seq3_miter (
   logic [4:0] since_pair_start;
   logic       search_busy_q;
   logic       search_reading_q;
-  logic       pass_read_q [1:9];
-  logic       peak_read_q [1:9];
+  logic       pass_read_q [1:`LANE_OUTPUT];
+  logic       peak_read_q [1:`LANE_OUTPUT];
 
   always_ff @(posedge clk) begin
     first_step <= 1'b0;
@@ -281,7 +286,7 @@ module seq3_miter (
       since_pair_start <= 5'd31;
       search_busy_q <= 1'b0;
       search_reading_q <= 1'b0;
-      for (int k = 1; k <= 9; k++) begin
+      for (int k = 1; k <= `LANE_OUTPUT; k++) begin
         pass_read_q[k] <= 1'b0;
         peak_read_q[k] <= 1'b0;
       end
@@ -311,19 +316,20 @@ module seq3_miter (
       end
       pass_read_q[1] <= original.request_valid_q[2] || original.request_valid_q[3];
       peak_read_q[1] <= peak_read_valid;
-      for (int k = 2; k <= 9; k++) begin
+      for (int k = 2; k <= `LANE_OUTPUT; k++) begin
         pass_read_q[k] <= pass_read_q[k - 1];
         peak_read_q[k] <= peak_read_q[k - 1];
       end
     end
   end
 
-  // Reads of lane 1's inputs three and nine edges back, as the crossbar proof (crossbar_route) gives them
+  // Reads of lane 1's inputs three edges back, at the lane input, and LANE_OUTPUT edges back, at
+  // the lane output, as the crossbar proof (crossbar_route) gives them
   logic read_three_back;
-  logic read_nine_back;
+  logic read_output_back;
 
   assign read_three_back = pass_read_q[3] || peak_read_q[3];
-  assign read_nine_back = pass_read_q[9] || peak_read_q[9];
+  assign read_output_back = pass_read_q[`LANE_OUTPUT] || peak_read_q[`LANE_OUTPUT];
 
   logic same_registers;
 
@@ -339,7 +345,7 @@ module seq3_miter (
                           `SAME(peak_busy_q) && `SAME(peak_start_q) && `SAME(centre_q) &&
                           `SAME(pending_valid_q) && `SAME(pending_centre_q) &&
                           `SAME(override_valid_q) && `SAME(override_centre_q) &&
-                          `SAME(framing_events_q) && `SAME(clear_q) && `SAME(pair_saturated_q) &&
+                          `SAME(framing_events_q) && `SAME_CLEAR && `SAME(pair_saturated_q) &&
                           `SAME(window_valid_q) && `SAME(window_done_q) && `SAME(window_data_q);
 
   // Inputs as the other blocks give them
@@ -352,16 +358,16 @@ module seq3_miter (
     // Lane 0 is the same in both designs, and lane 1 is the same wherever the original takes it
     assume (original_lane_out_top_bit[0] == mutant_lane_out_top_bit[0]);
     assume (original_lane_out_saturations[0] == mutant_lane_out_saturations[0]);
-    if (original.lane_valid_q[9][1]) begin
+    if (original.lane_valid_q[`LANE_OUTPUT][1]) begin
       assume (original_lane_out_top_bit[1] == mutant_lane_out_top_bit[1]);
       assume (original_lane_out_saturations[1] == mutant_lane_out_saturations[1]);
     end
 
-    // The mutant's lane 1 outside the original's pairs runs six edges on the inputs checked below
+    // The mutant's lane 1 outside the original's pairs runs LANE_DEPTH edges on the inputs checked below
     // (lane_pair zero and unit): no saturation, and no top bit on zero data
-    if (!original.lane_valid_q[9][1] && mutant.lane_valid_q[9][1]) begin
+    if (!original.lane_valid_q[`LANE_OUTPUT][1] && mutant.lane_valid_q[`LANE_OUTPUT][1]) begin
       assume (mutant_lane_out_saturations[1] == 2'd0);
-      if (!read_nine_back) begin
+      if (!read_output_back) begin
         assume (!mutant_lane_out_top_bit[1]);
       end
     end
@@ -425,11 +431,11 @@ module seq3_miter (
     // Mutant 3: the mutant's lane 1 is valid in every stage from 1 on, once the reset is that old
     assert (same_registers);
     assert (`SAME(lane_valid_q[0]));
-    for (int k = 1; k <= 9; k++) begin
+    for (int k = 1; k <= `LANE_OUTPUT; k++) begin
       assert (mutant.lane_valid_q[k][0] == original.lane_valid_q[k][0]);
       assert (mutant.lane_valid_q[k][1] == (since_reset >= 4'(k)));
     end
-    for (int k = 0; k <= 9; k++) begin
+    for (int k = 0; k <= `LANE_OUTPUT; k++) begin
       assert (original.lane_valid_q[k][0] == original.lane_valid_q[k][1]);
       if (original.lane_valid_q[k][0]) begin
         assert (since_reset > 4'(k));
@@ -447,7 +453,7 @@ module seq3_miter (
         assert (original.lane_valid_q[0][r / 2]);
       end
     end
-    for (int k = 1; k <= 9; k++) begin
+    for (int k = 1; k <= `LANE_OUTPUT; k++) begin
       if (pass_read_q[k]) begin
         assert (original.lane_valid_q[k][1]);
       end
@@ -485,7 +491,7 @@ module seq3_miter (
       assert (original.pass_info_q.product == (original.pass_q == 5'd20));
       assert (original.pass_info_q.last_read == (original.pass_info_q.product ? 11'd511 : 11'd255));
       assert (original.pass_info_q.last_step
-              == original.pass_info_q.last_read + ((original.pass_q >= 5'd19) ? 11'd11 : 11'd0));
+              == original.pass_info_q.last_read + ((original.pass_q >= 5'd19) ? 11'(`DRAIN) : 11'd0));
       assert (original.step_q <= original.pass_info_q.last_step);
       assert (original.reading_q == (original.step_q <= original.pass_info_q.last_read));
       if (original.pass_q == 5'd30) begin

@@ -245,6 +245,11 @@ module seq_miter (
   end
 
   `define SAME(name) (original.name == mutant.name)
+`ifdef CLEAR_Q
+  `define SAME_CLEAR `SAME(clear_q)
+`else
+  `define SAME_CLEAR 1'b1
+`endif
 
   logic same_registers;
 
@@ -260,7 +265,7 @@ module seq_miter (
                         `SAME(exponent_i_q) && `SAME(peak_busy_q) && `SAME(peak_start_q) &&
                         `SAME(centre_q) && `SAME(pending_valid_q) && `SAME(pending_centre_q) &&
                         `SAME(override_valid_q) && `SAME(override_centre_q) &&
-                        `SAME(framing_events_q) && `SAME(clear_q) && `SAME(pair_saturated_q) &&
+                        `SAME(framing_events_q) && `SAME_CLEAR && `SAME(pair_saturated_q) &&
                         `SAME(window_valid_q) && `SAME(window_done_q) && `SAME(window_data_q);
 
   always_comb begin
@@ -270,10 +275,10 @@ module seq_miter (
     end
   end
 
-  // The lanes' top bits and saturations are equal wherever the sequencer takes them (edge 9)
+  // The lanes' top bits and saturations are equal wherever the sequencer takes them (edge LANE_OUTPUT)
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      if (original.lane_valid_q[9][l]) begin
+      if (original.lane_valid_q[`LANE_OUTPUT][l]) begin
         assume (original_lane_out_top_bit[l] == mutant_lane_out_top_bit[l]);
         assume (original_lane_out_saturations[l] == mutant_lane_out_saturations[l]);
       end
@@ -345,13 +350,13 @@ module seq_miter (
       assert (mutant.mode_q[3] == original.mode_q[2]);
     end
     if (age == 2'd1) begin
-      for (int k = 1; k <= 9; k++) begin
+      for (int k = 1; k <= `LANE_OUTPUT; k++) begin
         assert (original.lane_valid_q[k] == 2'b00);
       end
     end
 
     // Lane pairs go in pairs: both lane bits of every stage agree
-    for (int k = 0; k <= 9; k++) begin
+    for (int k = 0; k <= `LANE_OUTPUT; k++) begin
       assert (original.lane_valid_q[k][0] == original.lane_valid_q[k][1]);
     end
 
@@ -365,7 +370,7 @@ module seq_miter (
       assert (original.pass_info_q.product == (original.pass_q == 5'd20));
       assert (original.pass_info_q.last_read == (original.pass_info_q.product ? 11'd511 : 11'd255));
       assert (original.pass_info_q.last_step
-              == original.pass_info_q.last_read + ((original.pass_q >= 5'd19) ? 11'd11 : 11'd0));
+              == original.pass_info_q.last_read + ((original.pass_q >= 5'd19) ? 11'(`DRAIN) : 11'd0));
       assert (original.step_q <= original.pass_info_q.last_step);
       assert (reading == (original.step_q <= original.pass_info_q.last_read));
     end
@@ -393,7 +398,7 @@ module seq_miter (
       if (original.request_valid_q[r] && original.request_write_q[r]) begin
         assert (original.lane_valid_q[0][r / 2]);
       end
-      for (int k = 1; k <= 9; k++) begin
+      for (int k = 1; k <= `LANE_OUTPUT; k++) begin
         if (original.write_valid_q[k][r]) begin
           assert (original.lane_valid_q[k][r / 2]);
         end
