@@ -166,12 +166,14 @@ Known limits and open items of the grade
 
 * The grade's mutant draws leave mutant 3 (a lane valid stuck at 1 in the
   sequencer) of 30 over all modules, and 97, 99, 106 and 109 of 20 in
-  control logic. They are the mutations of release 1.0's survivors 3, 97,
-  99, 107 and 110, but the proofs in
-  ``tests/formal`` were made on release 1.0's RTL, and mutant 3's argument
-  counts the lane's stages, which the grade changes. Run on the grade's RTL,
-  the proof runner stops before any proof, because mutant 23's change no
-  longer matches the peak tracker's capture.
+  control logic: the changes of release 1.0's survivors 3, 97, 99, 107 and
+  110. ``make mutant-proofs-f150`` proves each invisible at the ports on the
+  grade's own RTL, with the grade's lane depth and drain (16 proofs, run F03
+  of commit 3efb98e, Mutant proof runs); with release 1.1's figures in place
+  of the grade's, the lane and sequencer proofs fail (F05). Release 1.2's
+  figures above are S12's, of commit 7dbf281, which the proofs do not
+  change. Until commit 3efb98e the proof runner stopped on the grade's RTL
+  before any proof.
 * ABC's area script, with which synthesis maps, ignores the delay target,
   so each add inside a module is mapped as a ripple chain. The lanes' joins
   are built from 8-bit segment modules for that reason; the other adds, the
@@ -308,8 +310,13 @@ open:
 
 * S11 continued in one clone across two fixes of the ECO's repair stage
   rather than running once from a clean checkout of df00da7 (above).
-* The seven surviving mutants of release 1.0 survive in 1.1's draw too, and
-  the same proofs cover them (``make mutant-proofs``).
+* The seven surviving mutants of release 1.0 survive in 1.1's draw too.
+  Until commit 3efb98e the proofs ran on release 1.0's RTL only, and on
+  release 1.1's RTL the two sequencer miters did not elaborate (they
+  compared ``clear_q``, which 1.1 removes), so the earlier statement here
+  that the same proofs cover them was not checked for mutants 3 and 30.
+  ``make mutant-proofs-eco1`` now runs all 18 proofs on release 1.1's RTL,
+  and all passed (run F02, Mutant proof runs).
 * The CLEAR collision with a saturation is tested only on the product pass
   (Top-level testbench, Release 1.1 bench). Saturations never share a cycle
   with a framing event or a result load, because the passes never overlap a

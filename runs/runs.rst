@@ -363,3 +363,6 @@ does not produce.
      - 0
      - 730,439, 730,739 and 863,168 routed
      - `Runs of the 150 MHz grade <grade_f150.rst>`_ (releases 1.0, 1.1 and 1.2)
+
+The mutant equivalence proofs of each release are not flow runs; their runs
+F01 to F05 are in `Mutant proof runs <formal.rst>`_.

@@ -106,21 +106,22 @@ Open:
   whose capture clock arrives 0.54 ns ahead of its launch. A trial (run A9,
   not committed) with the peak tracker's power sum in carry-save form read
   +0.234 ns after its first post-route repair round, but was not finished.
-- The grade's mutant draws leave mutant 3 of 30 over all modules and 97,
-  99, 106 and 109 of 20 in control logic. They are the mutations of release
-  1.0's survivors 3, 97, 99, 107 and 110, but the proofs in `tests/formal`
-  were made on release 1.0's RTL. Run on the grade's RTL (`RTL_DIR` set to
-  S12's `build/f150/src/rtl`), the runner stops before any proof, because
-  mutant 23's change no longer matches the peak tracker's capture; the
-  grade needs its own mutant copies and proofs.
 - The grade starts at 55.1% utilization on the 133 MHz die (its floorplan
   check's window is 52% to 56%), 66.5% after routing.
 
 - Mutants 3, 23, 30, 97, 99, 107 and 110 survive the sign-off command's
-  draw for both releases. `make mutant-proofs` (`tests/formal`) proves each
-  invisible at the ports block by block, on Z3 or ABC pdr; the joining of the
-  block proofs at the ports is argued in `tests/formal/README.rst`, not
-  checked by a tool, and the proofs assume `scan_mode` and `scan_enable` at 0.
+  draw for releases 1.0 and 1.1, and 3, 97, 99, 106 and 109 (the same
+  changes but 23 and 30, which it catches) for release 1.2. `make
+  mutant-proofs`, `make mutant-proofs-eco1` and `make mutant-proofs-f150`
+  (`tests/formal`) prove each invisible at the ports block by block on each
+  release's own RTL, on Z3 or ABC pdr: 18, 18 and 16 proofs passed in runs
+  F01 to F03 of commit 3efb98e (`runs/formal.rst`), and the grade's proofs
+  fail with release 1.1's lane stages (F05). Before that commit the sequencer
+  miters did not elaborate on release 1.1's RTL and the runner stopped on
+  the grade's, so those releases' survivors had no proof on their own RTL.
+  The joining of the block proofs at the ports is argued in
+  `tests/formal/README.rst`, not checked by a tool, and the proofs assume
+  `scan_mode` and `scan_enable` at 0. They run outside CI.
 - Release 1.0's fast-corner hold is +0.006 ns on the path from port
   `meas_data[0]`; release 1.1 has a delay cell there (+0.025 ns).
 - S11 is not one uninterrupted clean build of one commit: it continued in the
@@ -154,6 +155,7 @@ sign-off and which the project needs.
 | `make handoff`, `make handoff-commit` | the hand-off views from the routed build, and their copy into `handoff/` |
 | `make handoff-references` | picks the register of each clock that the hand-off SDC refers its port budgets to |
 | `make measures`, `make slice-check` | the project's utilization, clock and SRAM-lead measures, and the slice, scan and outline check, on the routed database |
+| `make mutant-proofs`, `make mutant-proofs-eco1`, `make mutant-proofs-f150` | the equivalence proofs of the surviving mutants on the RTL of release 1.0, 1.1 or 1.2 (about 6 minutes each, outside CI); `make mutant-proofs-fail` and `make mutant-proofs-f150-fail` must end in failure |
 | `make eco` | release 1.0's post-route repair on extracted wires (not in the chain to `final.odb`, and not the release 1.1 ECO) |
 | `python3 model/test_model.py` | the model's own tests |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
@@ -196,4 +198,4 @@ release 1.0's flow on 14 of the machine's 15 cores.
 | `scripts/` | checks, reports and pictures |
 | `signoff/` | sign-off configurations of the three releases, the specification's limits of both grades, pending items |
 | `handoff/` | generated hand-off views of release 1.0, of release 1.1 in `handoff/1.1` and of release 1.2 in `handoff/1.2`, each with its manifest and guide |
-| `runs/` | run table and records, the sign-off figures (`signoff.csv`), layout pictures of releases 1.1 and 1.2, and the check lines of release run S12's sign-off runs (`runs/s12/`) |
+| `runs/` | run table and records, the sign-off figures (`signoff.csv`), layout pictures of releases 1.1 and 1.2, the check lines of release run S12's sign-off runs (`runs/s12/`) and the verdicts of the mutant proof runs (`runs/formal/`) |
