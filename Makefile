@@ -225,20 +225,36 @@ $(BUILD_DIR)/repair2.odb: $(BUILD_DIR)/repair.odb $(call stamp,repair2)
 	@mkdir -p $(LOGS) && echo "stage repair2"
 	REPAIR_FROM=repair REPAIR_TO=repair2 $(OPENROAD) $(REPAIR_SCRIPT) 2>&1 | tee $(LOGS)/repair2.log
 
-# Hold delays split from functional paths and clock skew buffers sized, then power recovery, after the post-route repair, for an implementation that sets FINISH_FROM = recover
+# Hold delays split from functional paths and clock skew buffers sized, then clock tree power recovery
+# with hold delays moved off setup-critical paths, then power recovery, after the post-route repair,
+# for an implementation that sets FINISH_FROM = recover
 SPLIT_SCRIPT ?= flow/lp/split.tcl
 RECOVER_SCRIPT ?= flow/lp/recover.tcl
 RECIPE_split = $(RECIPE_repair)
 INPUTS_split = $(SPLIT_SCRIPT) $(ROUTE_FLOW_FILES) flow/eco1/common.tcl
 RECIPE_recover = $(RECIPE_repair)
 INPUTS_recover = $(RECOVER_SCRIPT) $(ROUTE_FLOW_FILES) flow/eco1/common.tcl
+CLOCK_RECOVER_SCRIPT ?= flow/lp/clock_recover.tcl
+RECIPE_clock_size = $(RECIPE_repair)
+INPUTS_clock_size = $(CLOCK_RECOVER_SCRIPT) $(ROUTE_FLOW_FILES) flow/eco1/common.tcl
+RECIPE_hold_move = $(RECIPE_repair)
+INPUTS_hold_move = $(INPUTS_clock_size)
 $(BUILD_DIR)/split.odb: $(BUILD_DIR)/repair2.odb $(call stamp,split)
 	@mkdir -p $(LOGS) && echo "stage split"
 	SPLIT_FROM=repair2 SPLIT_TO=split $(OPENROAD) $(SPLIT_SCRIPT) 2>&1 | tee $(LOGS)/split.log
 
-$(BUILD_DIR)/recover.odb: $(BUILD_DIR)/split.odb $(call stamp,recover)
+# Clock tree buffers sized down, then hold delays moved off setup-critical paths (release 1.3)
+$(BUILD_DIR)/clock_size.odb: $(BUILD_DIR)/split.odb $(call stamp,clock_size)
+	@mkdir -p $(LOGS) && echo "stage clock_size"
+	CLOCK_RECOVER_STEP=size CLOCK_RECOVER_FROM=split CLOCK_RECOVER_TO=clock_size $(OPENROAD) $(CLOCK_RECOVER_SCRIPT) 2>&1 | tee $(LOGS)/clock_size.log
+
+$(BUILD_DIR)/hold_move.odb: $(BUILD_DIR)/clock_size.odb $(call stamp,hold_move)
+	@mkdir -p $(LOGS) && echo "stage hold_move"
+	CLOCK_RECOVER_STEP=move CLOCK_RECOVER_FROM=clock_size CLOCK_RECOVER_TO=hold_move $(OPENROAD) $(CLOCK_RECOVER_SCRIPT) 2>&1 | tee $(LOGS)/hold_move.log
+
+$(BUILD_DIR)/recover.odb: $(BUILD_DIR)/hold_move.odb $(call stamp,recover)
 	@mkdir -p $(LOGS) && echo "stage recover"
-	RECOVER_FROM=split RECOVER_TO=recover $(OPENROAD) $(RECOVER_SCRIPT) 2>&1 | tee $(LOGS)/recover.log
+	RECOVER_FROM=hold_move RECOVER_TO=recover $(OPENROAD) $(RECOVER_SCRIPT) 2>&1 | tee $(LOGS)/recover.log
 
 FINISH_FROM ?= route
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINISH_FROM).odb $(call stamp,finish)

@@ -31,13 +31,13 @@ set_load 0.010 [all_outputs]
 # Scan chains, timed against clk_core at the tester
 # Budgets below count from the clk_core edge at a register that stands in for the block's mean
 # register arrival, to which the mode's budgets refer.
-set_input_delay -clock clk_core -max 10.0000 -reference_pin [get_pins {u_crossbar_east/g_bank[2].write_data_q[16]$_DFF_P_/CLK}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay -clock clk_core -min 0.0000 -reference_pin [get_pins {u_crossbar_east/g_bank[2].write_data_q[16]$_DFF_P_/CLK}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay -clock clk_core -max 10.0000 -reference_pin [get_pins {u_crossbar_east/g_bank[2].write_data_q[16]$_DFF_P_/CLK}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay -clock clk_core -min 0.0000 -reference_pin [get_pins {u_crossbar_east/g_bank[2].write_data_q[16]$_DFF_P_/CLK}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay -clock clk_core -max 10.0000 -reference_pin [get_pins {u_crossbar_east/g_bank[2].read_data_q[8]$_DFF_P_/CLK}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay -clock clk_core -min 0.0000 -reference_pin [get_pins {u_crossbar_east/g_bank[2].read_data_q[8]$_DFF_P_/CLK}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay -clock clk_core -max 10.0000 -reference_pin [get_pins {u_crossbar_east/g_bank[2].read_data_q[8]$_DFF_P_/CLK}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay -clock clk_core -min 0.0000 -reference_pin [get_pins {u_crossbar_east/g_bank[2].read_data_q[8]$_DFF_P_/CLK}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 
 # Functional ports keep their functional budgets
-set_input_delay -clock clk_core -max 3.0000 -reference_pin [get_pins {u_crossbar_east/g_bank[2].write_data_q[16]$_DFF_P_/CLK}] [get_ports {
+set_input_delay -clock clk_core -max 3.0000 -reference_pin [get_pins {u_crossbar_east/g_bank[2].read_data_q[8]$_DFF_P_/CLK}] [get_ports {
   meas_data[0] meas_data[1] meas_data[2] meas_data[3] meas_data[4] meas_data[5] meas_data[6]
   meas_data[7] meas_data[8] meas_data[9] meas_data[10] meas_data[11] meas_data[12] meas_data[13]
   meas_data[14] meas_data[15] meas_data[16] meas_data[17] meas_data[18] meas_data[19]
@@ -49,7 +49,7 @@ set_input_delay -clock clk_core -max 3.0000 -reference_pin [get_pins {u_crossbar
   ref_data[21] ref_data[22] ref_data[23] ref_data[24] ref_data[25] ref_data[26] ref_data[27]
   ref_data[28] ref_data[29] ref_data[30] ref_data[31] ref_first ref_valid
 }]
-set_input_delay -clock clk_core -min 0.0000 -reference_pin [get_pins {u_crossbar_east/g_bank[2].write_data_q[16]$_DFF_P_/CLK}] [get_ports {
+set_input_delay -clock clk_core -min 0.0000 -reference_pin [get_pins {u_crossbar_east/g_bank[2].read_data_q[8]$_DFF_P_/CLK}] [get_ports {
   meas_data[0] meas_data[1] meas_data[2] meas_data[3] meas_data[4] meas_data[5] meas_data[6]
   meas_data[7] meas_data[8] meas_data[9] meas_data[10] meas_data[11] meas_data[12] meas_data[13]
   meas_data[14] meas_data[15] meas_data[16] meas_data[17] meas_data[18] meas_data[19]
@@ -61,11 +61,11 @@ set_input_delay -clock clk_core -min 0.0000 -reference_pin [get_pins {u_crossbar
   ref_data[21] ref_data[22] ref_data[23] ref_data[24] ref_data[25] ref_data[26] ref_data[27]
   ref_data[28] ref_data[29] ref_data[30] ref_data[31] ref_first ref_valid
 }]
-set_output_delay -clock clk_core -max 3.0000 -reference_pin [get_pins {u_crossbar_east/g_bank[2].write_data_q[16]$_DFF_P_/CLK}] [get_ports {meas_ready ref_ready}]
-set_output_delay -clock clk_core -min 0.0000 -reference_pin [get_pins {u_crossbar_east/g_bank[2].write_data_q[16]$_DFF_P_/CLK}] [get_ports {meas_ready ref_ready}]
-set_input_delay -clock clk_core -max 3.4000 -reference_pin [get_pins {u_crossbar_east/g_bank[2].write_data_q[16]$_DFF_P_/CLK}] [get_ports {res_ready}]
-set_input_delay -clock clk_core -min 0.0000 -reference_pin [get_pins {u_crossbar_east/g_bank[2].write_data_q[16]$_DFF_P_/CLK}] [get_ports {res_ready}]
-set_output_delay -clock clk_core -max 3.4000 -reference_pin [get_pins {u_crossbar_east/g_bank[2].write_data_q[16]$_DFF_P_/CLK}] [get_ports {
+set_output_delay -clock clk_core -max 3.0000 -reference_pin [get_pins {u_crossbar_east/g_bank[2].read_data_q[8]$_DFF_P_/CLK}] [get_ports {meas_ready ref_ready}]
+set_output_delay -clock clk_core -min 0.0000 -reference_pin [get_pins {u_crossbar_east/g_bank[2].read_data_q[8]$_DFF_P_/CLK}] [get_ports {meas_ready ref_ready}]
+set_input_delay -clock clk_core -max 3.4000 -reference_pin [get_pins {u_crossbar_east/g_bank[2].read_data_q[8]$_DFF_P_/CLK}] [get_ports {res_ready}]
+set_input_delay -clock clk_core -min 0.0000 -reference_pin [get_pins {u_crossbar_east/g_bank[2].read_data_q[8]$_DFF_P_/CLK}] [get_ports {res_ready}]
+set_output_delay -clock clk_core -max 3.4000 -reference_pin [get_pins {u_crossbar_east/g_bank[2].read_data_q[8]$_DFF_P_/CLK}] [get_ports {
   res_data[0] res_data[1] res_data[2] res_data[3] res_data[4] res_data[5] res_data[6] res_data[7]
   res_data[8] res_data[9] res_data[10] res_data[11] res_data[12] res_data[13] res_data[14]
   res_data[15] res_data[16] res_data[17] res_data[18] res_data[19] res_data[20] res_data[21]
@@ -77,7 +77,7 @@ set_output_delay -clock clk_core -max 3.4000 -reference_pin [get_pins {u_crossba
   res_data[57] res_data[58] res_data[59] res_data[60] res_data[61] res_data[62] res_data[63]
   res_valid
 }]
-set_output_delay -clock clk_core -min 0.0000 -reference_pin [get_pins {u_crossbar_east/g_bank[2].write_data_q[16]$_DFF_P_/CLK}] [get_ports {
+set_output_delay -clock clk_core -min 0.0000 -reference_pin [get_pins {u_crossbar_east/g_bank[2].read_data_q[8]$_DFF_P_/CLK}] [get_ports {
   res_data[0] res_data[1] res_data[2] res_data[3] res_data[4] res_data[5] res_data[6] res_data[7]
   res_data[8] res_data[9] res_data[10] res_data[11] res_data[12] res_data[13] res_data[14]
   res_data[15] res_data[16] res_data[17] res_data[18] res_data[19] res_data[20] res_data[21]
@@ -91,7 +91,7 @@ set_output_delay -clock clk_core -min 0.0000 -reference_pin [get_pins {u_crossba
 }]
 # Budgets below count from the clk_cfg edge at a register that stands in for the block's mean
 # register arrival, to which the mode's budgets refer.
-set_input_delay -clock clk_cfg -max 11.0000 -reference_pin [get_pins {u_regs/request_tiles[11]$_DFF_PN0_/CLK}] [get_ports {
+set_input_delay -clock clk_cfg -max 11.0000 -reference_pin [get_pins {u_cdc/request_addr_q[3]$_DFFE_PP_/CLK}] [get_ports {
   cfg_addr[0] cfg_addr[1] cfg_addr[2] cfg_addr[3] cfg_addr[4] cfg_addr[5] cfg_addr[6] cfg_addr[7]
   cfg_addr[8] cfg_addr[9] cfg_addr[10] cfg_addr[11] cfg_req cfg_wdata[0] cfg_wdata[1] cfg_wdata[2]
   cfg_wdata[3] cfg_wdata[4] cfg_wdata[5] cfg_wdata[6] cfg_wdata[7] cfg_wdata[8] cfg_wdata[9]
@@ -100,7 +100,7 @@ set_input_delay -clock clk_cfg -max 11.0000 -reference_pin [get_pins {u_regs/req
   cfg_wdata[22] cfg_wdata[23] cfg_wdata[24] cfg_wdata[25] cfg_wdata[26] cfg_wdata[27]
   cfg_wdata[28] cfg_wdata[29] cfg_wdata[30] cfg_wdata[31] cfg_write
 }]
-set_input_delay -clock clk_cfg -min 0.0000 -reference_pin [get_pins {u_regs/request_tiles[11]$_DFF_PN0_/CLK}] [get_ports {
+set_input_delay -clock clk_cfg -min 0.0000 -reference_pin [get_pins {u_cdc/request_addr_q[3]$_DFFE_PP_/CLK}] [get_ports {
   cfg_addr[0] cfg_addr[1] cfg_addr[2] cfg_addr[3] cfg_addr[4] cfg_addr[5] cfg_addr[6] cfg_addr[7]
   cfg_addr[8] cfg_addr[9] cfg_addr[10] cfg_addr[11] cfg_req cfg_wdata[0] cfg_wdata[1] cfg_wdata[2]
   cfg_wdata[3] cfg_wdata[4] cfg_wdata[5] cfg_wdata[6] cfg_wdata[7] cfg_wdata[8] cfg_wdata[9]
@@ -109,7 +109,7 @@ set_input_delay -clock clk_cfg -min 0.0000 -reference_pin [get_pins {u_regs/requ
   cfg_wdata[22] cfg_wdata[23] cfg_wdata[24] cfg_wdata[25] cfg_wdata[26] cfg_wdata[27]
   cfg_wdata[28] cfg_wdata[29] cfg_wdata[30] cfg_wdata[31] cfg_write
 }]
-set_output_delay -clock clk_cfg -max 11.0000 -reference_pin [get_pins {u_regs/request_tiles[11]$_DFF_PN0_/CLK}] [get_ports {
+set_output_delay -clock clk_cfg -max 11.0000 -reference_pin [get_pins {u_cdc/request_addr_q[3]$_DFFE_PP_/CLK}] [get_ports {
   cfg_ack cfg_rdata[0] cfg_rdata[1] cfg_rdata[2] cfg_rdata[3] cfg_rdata[4] cfg_rdata[5]
   cfg_rdata[6] cfg_rdata[7] cfg_rdata[8] cfg_rdata[9] cfg_rdata[10] cfg_rdata[11] cfg_rdata[12]
   cfg_rdata[13] cfg_rdata[14] cfg_rdata[15] cfg_rdata[16] cfg_rdata[17] cfg_rdata[18]
@@ -117,7 +117,7 @@ set_output_delay -clock clk_cfg -max 11.0000 -reference_pin [get_pins {u_regs/re
   cfg_rdata[25] cfg_rdata[26] cfg_rdata[27] cfg_rdata[28] cfg_rdata[29] cfg_rdata[30]
   cfg_rdata[31]
 }]
-set_output_delay -clock clk_cfg -min 0.0000 -reference_pin [get_pins {u_regs/request_tiles[11]$_DFF_PN0_/CLK}] [get_ports {
+set_output_delay -clock clk_cfg -min 0.0000 -reference_pin [get_pins {u_cdc/request_addr_q[3]$_DFFE_PP_/CLK}] [get_ports {
   cfg_ack cfg_rdata[0] cfg_rdata[1] cfg_rdata[2] cfg_rdata[3] cfg_rdata[4] cfg_rdata[5]
   cfg_rdata[6] cfg_rdata[7] cfg_rdata[8] cfg_rdata[9] cfg_rdata[10] cfg_rdata[11] cfg_rdata[12]
   cfg_rdata[13] cfg_rdata[14] cfg_rdata[15] cfg_rdata[16] cfg_rdata[17] cfg_rdata[18]
