@@ -305,7 +305,9 @@ prove optimistic. Not taken:
   setup path (slice read data to the peak tracker).
 - Gating lane stages by valid: the lane clocks only the cycles that carry data.
 - A lighter clock buffer at the leaves of the clock tree: the largest single item (25.4 mW in
-  buf_16), but release 1.3 keeps release 1.2's flow and its clock tree settings.
+  buf_16), but release 1.3 keeps release 1.2's flow and its clock tree settings. (The second
+  attempt, below, takes it after all, as a power recovery on the built tree, with the clock
+  tree settings unchanged.)
 
 Checks of each change
 ---------------------
@@ -362,3 +364,57 @@ although its clock runs on one of four, so the lane's 256 slot registers draw 4.
 quarters; the new gated branches add their own clock buffers; and the repair buffers that
 downsizing could shrink carry little internal power (combinational internal power is 7 mW of
 the workload's 95.65 mW), so recovery saves about 0.5 mW at the cost of setup.
+
+Second attempt: clock tree power recovery
+-----------------------------------------
+
+Run B4's breakdown (``runs/lp/breakdown_b4.rst``) shows the cells of sg13g2_buf_16 as the largest
+share after the flops: 1,373 cells, 15.40 mW internal and 7.82 mW switching of 90.88 mW. 1,298 of
+them are clock tree buffers, since release 1.2's clock tree settings build every level of the tree
+from sg13g2_buf_16, on nets of 10 to 70 fF for the most part. From the kit's Liberty views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Internal energy a rising output, typical corner
+     - Input capacitance, slow corner
+     - Delay at 20 fF and 70 fF, slow corner, 40 ps input slew
+   * - sg13g2_buf_16
+     - 0.075 pJ
+     - 15.9 fF
+     - 0.101 and 0.116 ns
+   * - sg13g2_buf_8
+     - 0.038 pJ
+     - 8.0 fF
+     - 0.107 and 0.138 ns
+   * - sg13g2_buf_4
+     - 0.019 pJ
+     - 3.5 fF
+     - 0.145 and 0.209 ns
+
+sg13g2_buf_8 takes half the energy and half the input capacitance for a few picoseconds a level,
+and its smaller input takes load off its parent, so a tree of buf_8 keeps nearly the same insertion
+delay; buf_4 would add 40 to 90 ps a level. The second attempt therefore sizes each clock tree
+buffer of sg13g2_buf_16 to sg13g2_buf_8 after the post-route repair, unless its output slew would
+pass 0.12 ns at the slow corner, and leaves the tree's dummy loads as built. It is a power recovery
+by sizing on the built tree, in a guarded stage inside the chain to the final database
+(``flow/lp/clock_recover.tcl``, step ``size``), with release 1.2's clock tree settings unchanged.
+Estimate: the workload power estimate of ``scripts/lp/workload_power.tcl`` on B4's database before
+routing, 92.7 mW as built and 84.0 mW sized, so about 8.7 mW. Cost: no cells; clock arrivals moved
+by -0.07 to +0.23 ns at the slow corner (median +0.08 ns), 13 ps of setup and 10 ps of fast hold
+before routing, which the stage's hold repair and the next step win back. Risk: the clock slew
+limit (150 ps at the typical corner), which the slew limit of the sizing keeps at about 80 ps.
+
+Since margins are not spent on power, the next step (``hold_move``) takes back the setup that B4
+had lost: hold delays on paths with less than 0.2 ns of setup slack are removed and hold is
+repaired again with every net under 1.0 ns of setup slack set dont_touch, so that the new delays
+stand on the branches that only the short paths use (finding 1 of the grade's review, in general
+form); a setup repair by sizing follows. The runs are C1 to C3 in Runs of release 1.3.
+
+Result of run C3 (sign-off, workload, typical corner; ``runs/lp/breakdown_c3.rst``): 82.54 mW against
+B4's 90.88 mW, 8.34 mW of saving against the estimate of 8.7 mW; the clock tree buffers drew
+15.87 mW against 24.16 mW, and the clock group 16.06 mW against 24.37 mW. Release 1.3 so draws
+13.1 mW (13.7%) less than release 1.2's 95.65 mW, 0.550 mW per MHz, within the 88.0 mW ceiling
+with 5.5 mW to spare. Setup is +0.0875 ns against the goal of +0.084 ns (B4: +0.035 ns) and fast
+hold +0.040 ns against +0.027 ns. The third attempt that the ceiling allows was not needed.

@@ -48,10 +48,12 @@ Release 1.3, in development
 Release 1.3 is the 150 MHz grade at lower power: release 1.2's function, ports, registers seen
 at the ports, cycles, die and pins, with a power ceiling of 88.0 mW on the workload at the
 typical corner (``signoff/rcor_f150_lp.limits.toml``) and the configuration's own margins of
-+0.084 ns setup and +0.027 ns hold (``signoff/rcor_f150_lp.toml``). It is not released: no
-release run has been made, and its development runs miss the power ceiling and the setup goal.
-The design note (Cavite-RCOR 150 MHz grade at lower power) gives release 1.2's power breakdown
-and the savings; the runs are in Runs of release 1.3 (``runs/lp.rst``).
++0.084 ns setup and +0.027 ns hold (``signoff/rcor_f150_lp.toml``). It is not released: its
+development run C3 (commit 43c3c6c) meets the ceiling and both margins in a sign-off with
+``--record``, but no release run (one ``make signoff`` of all four builds from one commit, then
+``--release``) has been made. The design note (Cavite-RCOR 150 MHz grade at lower power) gives
+release 1.2's power breakdown and the savings; the runs are in Runs of release 1.3
+(``runs/lp.rst``).
 
 What changes. The RTL is release 1.2's with ``lp/rtl.patch``, which puts register groups behind
 clock gates of their own (the plan's table of release 1.3's gates): the lane's butterfly sum is
@@ -61,9 +63,13 @@ the centres, the window data and the crossing's core-side capture, holding and r
 registers load behind gates that open on their load cycles. The bench is release 1.2's
 (``f150/bench.patch``) and measures the same 9,438 tile cycles. The flow is release 1.2's, with
 a twentieth more global-route capacity on Metal3 and Metal5 (run B1's overflow of 40), and after
-the second repair round a stage that moves functional loads off hold delays that a scan input
-needed and sizes up clock skew buffers that drive distant registers (``flow/lp/split.tcl``), and
-a guarded power recovery (``flow/lp/recover.tcl``).
+the second repair round four guarded stages: one that moves functional loads off hold delays that
+a scan input needed and sizes up clock skew buffers that drive distant registers
+(``flow/lp/split.tcl``); a clock tree power recovery that sizes the tree's sg13g2_buf_16 buffers to
+sg13g2_buf_8 where their slew allows (``flow/lp/clock_recover.tcl``, step ``size``); one that takes
+hold delays off paths short of setup and repairs hold away from nets with less than 1.0 ns of
+setup slack (the same script, step ``move``); and a power recovery by sizing on paths with slack
+(``flow/lp/recover.tcl``). Release 1.2's clock tree settings are unchanged.
 
 Checks of the change. ``make lp-proofs`` proves the lane, the sequencer and the crossing equal at
 their ports to their release 1.2 forms (outputs without a reset compared where their valid
@@ -73,22 +79,23 @@ the side-by-side benches of ``make lp-unit-test`` (lane and sequencer against re
 about a million cycles a seed). Each check fails on a form with one enable term removed. The
 design review's rows are in Design review, 150 MHz grade at lower power.
 
-Power, release 1.2 (S12) against release 1.3 (B1), sign-off figures in mW: total 95.65 and 90.85;
-sequencer registers 5.25 and 3.14; clock tree buffers 26.21 and 24.14; lane registers 19.39 and
-18.13; crossing registers 0.79 and 0.19. Run B4, B1 with the clock slew fix, reads 90.88 mW;
-its breakdown by unit and gated tree is ``runs/lp/breakdown_b4.rst`` beside release 1.2's
-``runs/lp/breakdown_s12.rst``. B4's sign-off passed 30 checks and failed only the power ceiling
-and the setup goal (+0.035 ns), both listed in ``signoff/pending``.
+Power, sign-off figures on the workload at the typical corner: release 1.2 (S12) 95.65 mW;
+release 1.3's first attempt (gated register groups, run B4) 90.88 mW; its second attempt (B4's
+RTL and database with the clock tree power recovery and the hold delays moved, run C3)
+82.54 mW. The breakdowns by unit, gated tree and register group are ``runs/lp/breakdown_s12.rst``,
+``runs/lp/breakdown_b4.rst`` and ``runs/lp/breakdown_c3.rst``. C3's sign-off (``--record``, ``runs/lp/signoff_c3.txt``) passed 30 checks, among them clocks (clock slew 124.6 ps at the
+typical corner), frozen, crossings, equivalence, LVS (138,855 instances), DRC, IR (0.17%),
+coverage and mutants (28 of 30, 17 of 20), with power 82.54 mW, setup +0.0875 ns and hold
++0.040 ns; goals failed only on the two rows of ``signoff/pending`` for power and setup, since
+nothing failed under them any more, and the rows were removed.
 
 Known limits and open items:
 
-- Power is 90.88 mW (run B4) against the ceiling of 88.0 mW. The lanes' slot registers save less
-  than estimated, since their data inputs follow the sum register on every cycle, and power
-  recovery by sizing read 0.5 mW on release 1.2's database at a loss of setup that its guard
-  does not accept. One attempt of the three that the specification's ceiling calls for has been
-  made.
-- Setup is +0.035 ns (run B4), short of the configuration's goal of +0.084 ns, on the path from the crossing's gated request capture through the window's
-  bank select to a slice's clock enable register.
+- No release run: ``make signoff`` of all four builds from one commit and ``signoff run
+  signoff/rcor_f150_lp.toml --release`` have not been run for release 1.3. Until then its
+  figures are those of development run C3.
+- C3 meets the setup goal by 3.5 ps (+0.0875 against +0.084 ns), on lane 0's butterfly sum and the
+  slice clock enable paths.
 - The sign-off's macro power takes each bank port's memory enable and its read or write enable
   as independent signals, although they are one net, so every release's power reads about 16 mW
   low (design note, Power groups and power per MHz); the ceiling is judged on that figure.

@@ -39,7 +39,8 @@ lp-proofs: lp-sources f150-sources
 	BUILD_DIR=$(LP_DIR)/formal bash tests/formal/lp/run.sh
 
 # The implementation: release 1.2's make settings, on release 1.3's sources, in its own build folder,
-# with the power recovery stage between the second repair round and fill
+# with four stages between the second repair round and fill: split, clock_size and hold_move (the
+# clock tree power recovery and the hold delays moved off setup-critical paths), and recover
 # Global-route capacity: release 1.2's, with a twentieth more of Metal3 and Metal5. With release
 # 1.2's capacity, release 1.3's first global route (run B1) ended at an overflow of 40 (35 on Metal5,
 # 4 on Metal3, at most 1 over a capacity of 22), every overflowing cell on the vertical cut at

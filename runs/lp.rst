@@ -42,6 +42,10 @@ bench's workload at the typical corner.
        recovery): sign-off setup, hold, power, clock slew
      - +0.109, +0.037, 95.65 mW, 79 ps
      - +0.035, +0.031, 90.88 mW, 125 ps
+   * - Run C3 (B4's split database, then the clock tree sizing, the hold delays moved and the
+       recovery): sign-off setup, hold, power, clock slew
+     - +0.109, +0.037, 95.65 mW, 79 ps
+     - +0.087, +0.040, 82.54 mW, 125 ps
 
 B1: release 1.3's first implementation
 --------------------------------------
@@ -175,3 +179,77 @@ What is open: the power ceiling (90.88 against 88.0 mW) after this first attempt
 (+0.035 against +0.084 ns), whose path starts at the crossing's gated capture registers, whose
 branch arrives 3.18 ns into the cycle against 2.45 to 2.9 ns for the registers it feeds; and a
 release run of all four builds.
+
+C1 to C3: clock tree power recovery and hold delays moved (the second attempt)
+------------------------------------------------------------------------------
+
+B4's breakdown puts the largest single share of the workload's power in the clock tree's buffers:
+release 1.2's clock tree settings build every level of the tree from sg13g2_buf_16, 1,373 cells
+that drew 15.40 mW internal and 7.82 mW switching of B4's 90.88 mW (1,298 of them clock tree
+buffers, 25 dummy loads and 75 data repair buffers). sg13g2_buf_8 takes half of buf_16's
+internal energy a transition (0.038 against 0.075 pJ at the typical corner) and half its input
+capacitance (8.0 against 15.9 fF at the slow corner), and its delay at the tree's loads of 10 to
+70 fF is 3 to 22 ps longer at the slow corner. The second attempt is therefore a power recovery on
+the clock tree, in a stage of its own between the split stage and the power recovery
+(``flow/lp/clock_recover.tcl``): every clock tree buffer of sg13g2_buf_16 becomes sg13g2_buf_8
+unless its output slew would pass 0.12 ns at the slow corner, the tree's dummy loads stay, hold is
+repaired, and the changed nets are routed again. On B4's database, before routing, this moved the
+registers' clock arrivals by -0.068 to +0.228 ns at the slow corner (median +0.081 ns), and took
+the workload power estimate of ``scripts/lp/workload_power.tcl`` from 92.7 to 84.0 mW. The same
+stage moves the hold delays that lie on paths short of setup slack and repairs hold again, so
+that the delays go on the branches that only the short paths use, as finding 1 did for release
+1.2's worst path.
+
+Run C1 did both in one stage on B4's split database. Before routing it read +0.127 ns of setup and
++0.031 ns of fast hold; once its 1,389 changed nets were routed and extracted, +0.035 ns and
++0.025 ns, and its guard rolled it back. The repair had put a new hold delay (0.62 ns) on the path
+into ``u_crossbar_east/g_bank[2].clock_enable_q``, where the clock nets' old wires had stood in for
+their new ones while it was placed. Run C2 split the stage in two: ``clock_size`` sizes the tree and
+repairs hold (1,271 buffers sized, 27 kept for slew, 16 hold delays added, 1,362 nets routed again;
+kept at +0.028 ns of setup and +0.028 ns of fast hold), and ``hold_move`` moves the hold delays on
+the sized tree's extracted wires. C2's ``hold_move`` removed the three delays on paths under 0.2 ns
+(``u_crossbar_east/hold33668``, ``hold33721``, ``hold34638``) and read +0.127 ns before routing,
+but -0.025 ns once routed: the hold repair, given a setup margin of 0.2 ns, had put a delay back
+on ``u_crossbar_east/_4326_/A``, the long path into the same clock enable register, at +0.316 ns
+of estimated slack. The short path there shares the long one's last gates, and the repair's own
+setup margin did not hold once routed. Run C3 sets every net whose driver has less than 1.0 ns of
+setup slack dont_touch for the hold repairs of both steps (13,361 nets in ``clock_size``), so that
+the repair puts its delays further up the short paths, where they have left the long one; on C2's
+``clock_size`` database, before routing, its 17 delays then all stood on pins with 3.9 ns of setup
+slack or more, and ``_4326_/A`` kept +0.91 ns.
+
+Run C3 (commit 43c3c6c) restarted from B4's split database with the dont_touch rule in both steps.
+``clock_size`` ended as C2's had (1,271 buffers sized, 16 hold delays added, kept at +0.028 ns of
+setup and +0.028 ns of fast hold, in the stage's own extraction). ``hold_move`` removed the same
+three delays, added 17 (every one on a pin with 3.9 ns of setup slack or more), resized 3 cells by
+its setup repair, routed 44 nets again and was kept at +0.087 ns of setup and +0.040 ns of fast
+hold. The power recovery then resized 8 cells and was kept, and the final report read +0.087 ns and
++0.040 ns. The stage summaries are ``build/lp/flow/reports/clock_size.txt`` and
+``hold_move.txt``; each of the two stages takes about 9 minutes at 6 threads, most of it in
+detailed routing.
+
+C3's sign-off (``--record``, -j 12; check lines in ``runs/lp/signoff_c3.txt``) passed 30 checks and
+failed only goals, on the two rows of ``signoff/pending``, since nothing failed under them any
+more::
+
+    fail pending/power_mw: nothing fails under the pending row rcor_f150_lp:goals:power_mw: remove the row
+    fail pending/setup_slack_ns: nothing fails under the pending row rcor_f150_lp:goals:setup_slack_ns: remove the row
+    figures: ... power_mw=82.543 ... setup_slack_ns=0.087487 hold_slack_ns=0.040045 ...
+
+The rows were removed, and ``signoff/pending`` with them. Besides the goals: clock slew 124.6 ps at
+the typical corner (the same pin as B4's), clk_core port skew 0.261 ns at the slow corner (at most
+0.5), IR drop 0.17%, LVS 138,855 instances, DRC clean, 862 rules. The worst setup path is lane 0's
+``in_halve_q`` through the butterfly sum to ``sum_re_q[15]`` (+0.0875 ns), and the worst hold
+the scan input of ``u_crossbar_east/g_bank[1].clock_enable_q`` at the fast corner (+0.040 ns).
+Power by part (``runs/lp/breakdown_c3.rst`` against ``breakdown_b4.rst``): clock tree buffers 15.87
+against 24.16 mW, the clk_core root's 78 buffers 1.68 against 2.56 mW, registers 25.89 against
+25.93 mW, logic 24.76 against 24.74 mW, macros 15.86 mW in both. The project's scripts passed on
+C3's database (``runs/lp/scripts_c3.txt``): no gate with a tied input, the floorplan and slice
+checks with four chains of 1,239 flops, pass latency 12, the four-state simulation and the scan
+shift through the four chains. The hand-off references were picked again for C3's tree
+(``make lp-handoff-references``: the old clk_core reference register lay 0.055 ns from the
+mode's reference) and ``handoff/1.3`` was rebuilt from C3.
+
+What is open: a release run, that is one uninterrupted ``make signoff`` of all four builds from
+one commit in a clean clone and ``signoff run signoff/rcor_f150_lp.toml --release`` over it.
+Setup meets its goal by 3.5 ps.

@@ -42,16 +42,16 @@ rcor_f150,synth_cells,44475
 rcor_f150,timed_endpoints,22076
 rcor_f150,wire_length_um,3.5237e+06
 rcor_f150_lp,bench_tile_cycles,9438
-rcor_f150_lp,cell_area_um2,877507
+rcor_f150_lp,cell_area_um2,850320
 rcor_f150_lp,core_area_um2,2.45751e+06
 rcor_f150_lp,die_area_um2,2.52047e+06
 rcor_f150_lp,excepted_endpoints,1612
 rcor_f150_lp,exceptions,14
-rcor_f150_lp,hold_slack_ns,0.030815
+rcor_f150_lp,hold_slack_ns,0.040045
 rcor_f150_lp,max_delays_ns,26.666
 rcor_f150_lp,period_ns,6.666
-rcor_f150_lp,power_mw,90.8758
-rcor_f150_lp,setup_slack_ns,0.034941
+rcor_f150_lp,power_mw,82.5428
+rcor_f150_lp,setup_slack_ns,0.087487
 rcor_f150_lp,synth_cells,44858
 rcor_f150_lp,timed_endpoints,22258
-rcor_f150_lp,wire_length_um,3.67031e+06
+rcor_f150_lp,wire_length_um,3.6741e+06

@@ -34,28 +34,29 @@ S10 had, so 1.1's figures equal S11's and 1.0's S10's (S12 in full:
 earlier runs: [Run history](runs/history.rst)).
 
 Release 1.3 lowers the grade's power behind clock gates of its own
-(`lp/rtl.patch`, [Cavite-RCOR 150 MHz grade at lower power](doc/low_power.rst));
-its column gives development run B4 of commit 915a6e4 ([Runs of release
-1.3](runs/lp.rst)), whose sign-off passed 30 checks and failed only on two
-goals, listed in `signoff/pending`: power and the setup margin.
+(`lp/rtl.patch`) and by a clock tree power recovery on the built tree
+([Cavite-RCOR 150 MHz grade at lower power](doc/low_power.rst)); its column
+gives development run C3 of commit 43c3c6c ([Runs of release 1.3](runs/lp.rst)),
+whose sign-off with `--record` ended with 30 checks passed and goals failing only on the two `signoff/pending` rows that no longer failed, since removed. It meets the power ceiling
+and both of its margins, but has had no release run.
 
 ## Targets and results
 
-| Target | Limit | 1.0 (S10, S11, S12) | 1.1 (S11, S12) | 1.2, 150 MHz grade (S12) | 1.3, lower power, in development (B4) |
+| Target | Limit | 1.0 (S10, S11, S12) | 1.1 (S11, S12) | 1.2, 150 MHz grade (S12) | 1.3, lower power, in development (C3) |
 |---|---|---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.23 ns uncertainty | 7.518 ns (6.666 ns for the grade) | +0.328 ns (a lane's byte product, `g_lane[0].u_lane/twiddle_re_q[11]` to `half_rr_high_q[18]`) | +0.327 ns (the same lane path as 1.0) | +0.109 ns (`u_crossbar_east/g_bank[0].data_route_q[2]` to `u_peak/capture_data_q[0]`) | +0.035 ns, short of its goal of +0.084 ns (`u_cdc/core_addr_q[1]` through the window bank select to `u_crossbar_east/g_bank[0].clock_enable_q`) |
-| Hold, every corner and mode | 0 ns | +0.006 ns fast (port `meas_data[0]`), +0.029 ns typical, +0.067 ns slow | +0.025 ns fast, +0.070 ns typical, +0.125 ns slow | +0.037 ns fast (port `meas_data[31]`), +0.092 ns typical, +0.149 ns slow | +0.031 ns fast, +0.067 ns typical, +0.117 ns slow (goal +0.027 ns) |
+| clk_core setup, slow corner, 5% OCV, 0.23 ns uncertainty | 7.518 ns (6.666 ns for the grade) | +0.328 ns (a lane's byte product, `g_lane[0].u_lane/twiddle_re_q[11]` to `half_rr_high_q[18]`) | +0.327 ns (the same lane path as 1.0) | +0.109 ns (`u_crossbar_east/g_bank[0].data_route_q[2]` to `u_peak/capture_data_q[0]`) | +0.087 ns, goal +0.084 ns (lane 0's `in_halve_q` through the butterfly sum to `sum_re_q[15]`) |
+| Hold, every corner and mode | 0 ns | +0.006 ns fast (port `meas_data[0]`), +0.029 ns typical, +0.067 ns slow | +0.025 ns fast, +0.070 ns typical, +0.125 ns slow | +0.037 ns fast (port `meas_data[31]`), +0.092 ns typical, +0.149 ns slow | +0.040 ns fast (`u_crossbar_east/g_bank[1].data_route_q[3]` to the scan input of its slice's clock enable register), +0.083 ns typical, +0.102 ns slow (goal +0.027 ns) |
 | Slew, capacitance, fanout (library limits) | 2.5 ns, 300 fF, 8 at slow | 0 pins over | 0 pins over | 0 pins over | 0 pins over |
-| Clock slew at the typical corner | 150 ps | 128 ps | 128 ps | 79 ps; port skew 0.202 ns at slow (at most 0.5) | 125 ps; port skew 0.233 ns at slow |
+| Clock slew at the typical corner | 150 ps | 128 ps | 128 ps | 79 ps; port skew 0.202 ns at slow (at most 0.5) | 125 ps; port skew 0.261 ns at slow |
 | Cycles from first sample to result (bench `workload`); read address to bank write (`scripts/latency.sh`) | at most 9,800; at most 12 cycles | 9,426; 11 | 9,426; 11 | 9,438; 12 (on the grade's sources) | 9,438; 12 (on its sources) |
-| Cells at synthesis: synth_cells; logic_cells (`scripts/count_cells.py`); placed cells without fill | about 31,000, ceiling 62,000 (size check: logic_cells at most 1.5 x 62,000 = 93,000) | 39,853; 37,180; 51,290 | 39,893; 37,221; 51,331 | 44,475; 41,208; 59,177 | 44,858; 41,604; 59,504 |
+| Cells at synthesis: synth_cells; logic_cells (`scripts/count_cells.py`); placed cells without fill | about 31,000, ceiling 62,000 (size check: logic_cells at most 1.5 x 62,000 = 93,000) | 39,853; 37,180; 51,290 | 39,893; 37,221; 51,331 | 44,475; 41,208; 59,177 | 44,858; 41,604; 59,533 |
 | Outline | 4:1 die, at most 2,530,000 um2 | die 3,175.20 x 793.80 um (4.0000:1, 2,520,474 um2) | die 3,175.20 x 793.80 um, as 1.0 | release 1.1's die and pins (frozen check, 4 of 4 items) | release 1.2's die and pins (frozen check, 4 of 4 items) |
-| Static IR drop; power on the workload, typical corner | 3% per rail; (no limit) | 0.16%; 68.4 mW at 133 MHz | 0.16%; 68.4 mW at 133 MHz | 0.29%; 95.7 mW at 150 MHz | 0.22%; 90.9 mW at 150 MHz, over its ceiling of 88.0 mW |
-| DRC, LVS | clean | 862 KLayout rules clean; LVS match (136,370 instances, 51,894 nets, 231 ports) | 862 KLayout rules clean; LVS match (136,392 instances, 51,935 nets, 231 ports) | 862 KLayout rules clean; LVS match (137,941 instances, 59,778 nets, 231 ports) | 862 KLayout rules clean; LVS match (136,379 instances, 60,071 nets, 231 ports) |
+| Static IR drop; power on the workload, typical corner | 3% per rail; (no limit) | 0.16%; 68.4 mW at 133 MHz | 0.16%; 68.4 mW at 133 MHz | 0.29%; 95.7 mW at 150 MHz | 0.17%; 82.5 mW at 150 MHz (ceiling 88.0 mW) |
+| DRC, LVS | clean | 862 KLayout rules clean; LVS match (136,370 instances, 51,894 nets, 231 ports) | 862 KLayout rules clean; LVS match (136,392 instances, 51,935 nets, 231 ports) | 862 KLayout rules clean; LVS match (137,941 instances, 59,778 nets, 231 ports) | 862 KLayout rules clean; LVS match (138,855 instances, 60,100 nets, 231 ports) |
 | Scan | four chains within 10% | four chains of 1,043 to 1,044 flops; shift simulation passes on the final netlist | the same | four chains of 1,232 to 1,233 flops; shift simulation passes on the final netlist | four chains of 1,239 flops; shift simulation passes on the final netlist |
 | Slice placement | two rows, bit order | holds (`make slice-check`) | holds (`make eco-slice-check`) | holds (`make f150-slice-check`) | holds (`make lp-slice-check`) |
 | Coverage; mutants caught | 90% of lines and branches; 85% (26 of 30), 70% in control | 99.77% and 99.70%; 27 of 30, 16 of 20 | 99.77% and 99.70%; 27 of 30, 16 of 20 | 99.78% and 99.71%; 29 of 30, 16 of 20 | 99.78% and 99.71%; 28 of 30, 17 of 20 |
-| Hand-off views | rebuilt views equal the committed ones | `handoff/` rebuilt byte for byte | `handoff/1.1` rebuilt byte for byte | `handoff/1.2` rebuilt byte for byte (LEF, SDC) and entry for entry (Liberty) | `handoff/1.3` rebuilt (6 of 6 items) |
+| Hand-off views | rebuilt views equal the committed ones | `handoff/` rebuilt byte for byte | `handoff/1.1` rebuilt byte for byte | `handoff/1.2` rebuilt byte for byte (LEF, SDC) and entry for entry (Liberty) | `handoff/1.3` rebuilt (6 of 6 items, run C3) |
 | ECO (release 1.1's own targets in `signoff/rcor_eco1.toml`, set from the count of its cones before the first physical run): cells added; removed; frozen cells moved or resized; nets routed again | at most 140 (125 copied, up to 15 repair cells); at most 105; none; at most 400 | | 136 (125 copied, 6 fanout and 5 hold buffers); 95; none; 361 | |  |
 | ECO: setup, slow; hold, each corner and mode | at least +0.303 ns (S10 less 25 ps); no worse than S10 (+0.0057 fast, +0.0293 typical, +0.0674 slow) | | +0.327 ns; +0.0251 fast, +0.0705 typical, +0.1245 slow | |  |
 
@@ -77,10 +78,11 @@ hand-off views, as the Cavite-RCOR release notes list them; the project's
 scripts and CI.
 
 Open:
-- Release 1.3 is not signed off or released. Its power is 90.9 mW against the
-  ceiling of 88.0 mW (one of the three attempts that the ceiling calls for),
-  its setup slack +0.035 ns against its goal of +0.084 ns, and no `make
-  signoff` of all four builds from one commit has been run. The sign-off's
+- Release 1.3 is not released: development run C3 (commit 43c3c6c) meets its
+  power ceiling (82.54 mW against 88.0 mW) and its margins (setup
+  +0.0875 ns against +0.084 ns, 3.5 ps to spare; hold +0.040 ns against
+  +0.027 ns), but no `make signoff` of all four builds from one commit and no
+  `--release` run of `signoff/rcor_f150_lp.toml` have been run. The sign-off's
   macro power takes each bank port's enables as independent signals although
   they are one net, so every release's power reads about 16 mW low (the
   design note, Power groups and power per MHz).
