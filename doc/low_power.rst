@@ -417,4 +417,5 @@ B4's 90.88 mW, 8.34 mW of saving against the estimate of 8.7 mW; the clock tree 
 15.87 mW against 24.16 mW, and the clock group 16.06 mW against 24.37 mW. Release 1.3 so draws
 13.1 mW (13.7%) less than release 1.2's 95.65 mW, 0.550 mW per MHz, within the 88.0 mW ceiling
 with 5.5 mW to spare. Setup is +0.0875 ns against the goal of +0.084 ns (B4: +0.035 ns) and fast
-hold +0.040 ns against +0.027 ns. The third attempt that the ceiling allows was not needed.
+hold +0.040 ns against +0.027 ns. The third attempt that the ceiling allows was not needed. The
+release run S13 rebuilt C3's database byte for byte and read the same figures.

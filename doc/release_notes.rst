@@ -3,7 +3,7 @@ Cavite-RCOR release notes
 
 Cavite-RCOR (``rcor``) is the two-dimensional Rayleigh correlator of an OFDR
 strain interrogator, built as one flat hard block in IHP SG13G2 for 133 MHz, and in a 150 MHz
-grade (release 1.2).
+grade (release 1.2) with a lower-power form of it (release 1.3).
 For each pair of tiles, one from the measurement scan and one from the stored
 reference, each 64 spectral bins by 16 fiber segments of complex Q1.15
 samples, it takes both 2D FFTs, multiplies the measurement spectrum by the
@@ -24,6 +24,13 @@ repository keeps no tags.
      - Release run
      - Sign-off configuration
      - Change
+   * - 1.3
+     - dd7c579
+     - S13
+     - ``signoff/rcor_f150_lp.toml``
+     - the 150 MHz grade at 82.5 mW on the workload against 95.7 mW, a drop-in replacement of
+       release 1.2: register groups behind clock gates of their own and a clock tree power
+       recovery on the built tree
    * - 1.2
      - 7dbf281
      - S12
@@ -42,16 +49,15 @@ repository keeps no tags.
      - ``signoff/rcor.toml``
      - first release
 
-Release 1.3, in development
----------------------------
+Release 1.3
+-----------
 
 Release 1.3 is the 150 MHz grade at lower power: release 1.2's function, ports, registers seen
 at the ports, cycles, die and pins, with a power ceiling of 88.0 mW on the workload at the
 typical corner (``signoff/rcor_f150_lp.limits.toml``) and the configuration's own margins of
-+0.084 ns setup and +0.027 ns hold (``signoff/rcor_f150_lp.toml``). It is not released: its
-development run C3 (commit 43c3c6c) meets the ceiling and both margins in a sign-off with
-``--record``, but no release run (one ``make signoff`` of all four builds from one commit, then
-``--release``) has been made. The design note (Cavite-RCOR 150 MHz grade at lower power) gives
++0.084 ns setup and +0.027 ns hold (``signoff/rcor_f150_lp.toml``). Release 1.3 is commit
+dd7c579, and run S13 is its release run. It draws 82.54 mW on the workload, against release 1.2's
+95.65 mW. The design note (Cavite-RCOR 150 MHz grade at lower power) gives
 release 1.2's power breakdown and the savings; the runs are in Runs of release 1.3
 (``runs/lp.rst``).
 
@@ -89,13 +95,44 @@ coverage and mutants (28 of 30, 17 of 20), with power 82.54 mW, setup +0.0875 ns
 +0.040 ns; goals failed only on the two rows of ``signoff/pending`` for power and setup, since
 nothing failed under them any more, and the rows were removed.
 
+Sign-off
+^^^^^^^^
+
+Run S13 is one uninterrupted ``make signoff`` of commit dd7c579 in a clean clone with an empty
+build folder and an empty HOME, with nothing pulled in. It rebuilt release 1.0 from synthesis to
+GDS (routed database SHA-256 887c48e9..., S12's byte for byte), the release 1.1 ECO
+(fad75631..., S12's), the 150 MHz grade from synthesis (c60563f5..., S12's) and release 1.3 from
+synthesis (55ea76e7..., byte for byte that of the development run C3, as were its synthesis,
+placement, tree, global route, both repair rounds and the split, clock_size, hold_move and
+recover stages' databases). Its four sign-off runs with ``--record`` ended with ``SIGNOFF PASS
+rcor: 30 passed`` (not applicable: frozen, levels, faults, record), ``SIGNOFF PASS rcor_eco1: 32
+passed`` (not applicable: levels, record), ``SIGNOFF PASS rcor_f150: 31 passed`` and ``SIGNOFF
+PASS rcor_f150_lp: 31 passed`` (not applicable: levels, faults, record), and the project's scripts
+passed on all four databases (``signoff: the four sign-off configurations and every project script
+passed``); ``make signoff`` took 2 hours 38 minutes. ``make signoff-release`` over the same build then gave ``SIGNOFF PASS rcor: 31 passed`` (not
+applicable: frozen, levels, faults), ``SIGNOFF PASS rcor_eco1: 33 passed`` (not applicable:
+levels), ``SIGNOFF PASS rcor_f150: 32 passed`` and ``SIGNOFF PASS rcor_f150_lp: 32 passed`` (not
+applicable: levels, faults), each with its record check passing 16 of 16 items against
+``runs/signoff.csv`` and its rebuilt check finding the committed views (for release 1.3, those of
+``handoff/1.3``) equal to the built ones, in 16 minutes, so nothing of releases 1.0 to 1.3 is
+open. The figures that the four
+runs recorded equal those already in ``runs/signoff.csv`` (S12's for the first three, C3's for
+release 1.3), so the file is unchanged; S13 rewrote the hand-off manifests and guides of every
+release with its commit and verdicts. The check lines of its sign-off runs are in ``runs/s13/``.
+
+Release 1.3's figures (S13, equal to C3's): power 82.54 mW at 150 MHz (0.550 mW per MHz; clock
+16.06, sequential 25.89, combinational 24.73, macro 15.86 mW); setup +0.0875 ns at the slow corner
+(lane 0's ``in_halve_q`` through the butterfly sum to ``sum_re_q[15]``); hold +0.040 ns at the
+fast corner, +0.083 ns typical, +0.102 ns slow; clock slew 124.6 ps at the typical corner, clk_core
+port skew 0.261 ns at the slow corner; IR drop 0.17%; DRC clean (862 rules); LVS 138,855
+instances, 60,100 nets, 231 ports; synth_cells 44,858, logic_cells 41,604, 59,533 placed cells;
+9,438 tile cycles on the workload and a pass latency of 12; coverage 99.78% of lines and 99.71% of
+branches; mutants 28 of 30 and 17 of 20 in control.
+
 Known limits and open items:
 
-- No release run: ``make signoff`` of all four builds from one commit and ``signoff run
-  signoff/rcor_f150_lp.toml --release`` have not been run for release 1.3. Until then its
-  figures are those of development run C3.
-- C3 meets the setup goal by 3.5 ps (+0.0875 against +0.084 ns), on lane 0's butterfly sum and the
-  slice clock enable paths.
+- Release 1.3 meets the setup goal by 3.5 ps (+0.0875 against +0.084 ns), on lane 0's butterfly
+  sum and the slice clock enable paths.
 - The sign-off's macro power takes each bank port's memory enable and its read or write enable
   as independent signals, although they are one net, so every release's power reads about 16 mW
   low (design note, Power groups and power per MHz); the ceiling is judged on that figure.

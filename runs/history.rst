@@ -12,8 +12,13 @@ S11 rebuilt it byte for byte again (Release 1.1 ECO runs), and S12 rebuilt
 both S11 databases, release 1.0's and the release 1.1 ECO's, byte for byte
 (Runs of the 150 MHz grade, A8's sign-off and the release run S12).
 
+S13 rebuilt the three databases of S12 byte for byte, and release 1.3's
+byte for byte as its development run C3 had built it stage by stage (Runs of
+release 1.3, S13).
+
 S11 is not one uninterrupted clean build of one commit: it continued in the
-same clone across two repair-stage fixes (Release 1.1 ECO runs). S12 is.
+same clone across two repair-stage fixes (Release 1.1 ECO runs). S12 and S13
+are.
 
 Mutant proofs
 -------------

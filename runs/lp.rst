@@ -250,6 +250,19 @@ shift through the four chains. The hand-off references were picked again for C3'
 (``make lp-handoff-references``: the old clk_core reference register lay 0.055 ns from the
 mode's reference) and ``handoff/1.3`` was rebuilt from C3.
 
-What is open: a release run, that is one uninterrupted ``make signoff`` of all four builds from
-one commit in a clean clone and ``signoff run signoff/rcor_f150_lp.toml --release`` over it.
-Setup meets its goal by 3.5 ps.
+S13: the release run
+--------------------
+
+Run S13 is one uninterrupted ``make signoff`` of commit dd7c579 (C3's flow, with the records of
+C3's sign-off) in a clean clone with an empty build folder and an empty HOME, followed by ``make
+signoff-release`` over its build. Its release 1.3 build repeated C3's byte for byte at every
+stage (SHA-256 of synth.odb e862550a..., global_route.odb 98f8b18a..., repair2.odb acb5a27b...,
+split.odb 76cdd701..., clock_size.odb 90716732..., hold_move.odb 87b42117..., recover.odb
+2bb9a814..., final.odb 55ea76e7..., final.gds c7ad070f...), and its builds of releases 1.0, 1.1
+and 1.2 repeated S12's. ``make signoff`` ended ``signoff: the four sign-off configurations and
+every project script passed`` after 9,509 s, with ``SIGNOFF PASS rcor_f150_lp: 31 passed; not
+applicable: levels, faults, record`` (check lines in ``runs/s13/``, figures equal to C3's).
+``make signoff-release`` over the same build ended with ``SIGNOFF PASS rcor_f150_lp: 32 passed;
+not applicable: levels, faults``, its record check passing 16 of 16 items against
+``runs/signoff.csv`` and its rebuilt check 6 of 6, after 976 s, beside the other three releases'
+``--release`` runs, which passed too. Setup meets its goal by 3.5 ps.

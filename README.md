@@ -13,36 +13,36 @@ as one 64-bit result word.
 ![Routed rcor, 150 MHz grade: the eight SRAMs in two rows along the long edges, the engine between them](runs/layout_f150.png)
 
 Routed layout of release 1.2, the 150 MHz grade (run S12), drawn from its
-GDS by `scripts/layout_png.py`; release 1.1's (run S11) is `runs/layout.png`.
+GDS by `scripts/layout_png.py`; release 1.1's (run S11) is `runs/layout.png`
+and release 1.3's (runs C3 and S13) `runs/layout_lp.png`.
 
-**Signed off: releases 1.0, 1.1 and 1.2 (the 150 MHz grade).** Release 1.3,
-the 150 MHz grade at lower power, is in development and not signed off (see
-below). Each release is named by its commit; the repository keeps no tags.
+**Signed off: releases 1.0, 1.1, 1.2 (the 150 MHz grade) and 1.3 (the
+150 MHz grade at lower power).** Each release is named by its commit; the
+repository keeps no tags.
 
 | Release | Commit | Release run | Configuration | Change |
 |---|---|---|---|---|
+| 1.3 | dd7c579 | S13 | `signoff/rcor_f150_lp.toml` | the 150 MHz grade at 82.5 mW on the workload against 95.7 mW, with release 1.2's function, ports, cycles, die and pins: register groups behind clock gates of their own, and a clock tree power recovery on the built tree |
 | 1.2 | 7dbf281 | S12 | `signoff/rcor_f150.toml` | a 150 MHz grade of release 1.1's function on the same die and pins, built anew from synthesis |
 | 1.1 | df00da7 | S11 | `signoff/rcor_eco1.toml` | a CLEAR restarts SAT_COUNT, FRAME_COUNT, PAIRS and the sticky flags from the events of its own core cycle; an ECO on 1.0's routed database |
 | 1.0 | 6a9d2af | S10 | `signoff/rcor.toml` | first release |
 
-Run S12, one uninterrupted `make signoff` of commit 7dbf281 in a clean clone,
-and `make signoff-release` over its build ended with `SIGNOFF PASS` for all
-three, so nothing of them is open. The figures below are S12's (commit
-7dbf281); S12 rebuilt 1.0 and 1.1 byte for byte as S11 had, and S11 1.0 as
-S10 had, so 1.1's figures equal S11's and 1.0's S10's (S12 in full:
-[Cavite-RCOR release notes](doc/release_notes.rst), Release 1.2, Sign-off;
-earlier runs: [Run history](runs/history.rst)).
-
-Release 1.3 lowers the grade's power behind clock gates of its own
-(`lp/rtl.patch`) and by a clock tree power recovery on the built tree
-([Cavite-RCOR 150 MHz grade at lower power](doc/low_power.rst)); its column
-gives development run C3 of commit 43c3c6c ([Runs of release 1.3](runs/lp.rst)),
-whose sign-off with `--record` ended with 30 checks passed and goals failing only on the two `signoff/pending` rows that no longer failed, since removed. It meets the power ceiling
-and both of its margins, but has had no release run.
+Run S13, one uninterrupted `make signoff` of commit dd7c579 in a clean clone
+with an empty build folder and an empty HOME, and `make signoff-release` over
+its build ended with `SIGNOFF PASS` for all four configurations, so nothing of
+the four releases is open. S13 rebuilt releases 1.0, 1.1 and 1.2 byte for byte
+as S12 had (and S12 1.1 as S11, S11 1.0 as S10), and release 1.3 byte for
+byte as its development run C3, so each column's figures are those of the
+runs it names (S13 in full: [Cavite-RCOR release notes](doc/release_notes.rst),
+Release 1.3, Sign-off; earlier runs: [Run history](runs/history.rst) and
+[Runs of release 1.3](runs/lp.rst)). Release 1.3 lowers the grade's power
+behind clock gates of its own (`lp/rtl.patch`) and by a clock tree power
+recovery on the built tree ([Cavite-RCOR 150 MHz grade at lower
+power](doc/low_power.rst)).
 
 ## Targets and results
 
-| Target | Limit | 1.0 (S10, S11, S12) | 1.1 (S11, S12) | 1.2, 150 MHz grade (S12) | 1.3, lower power, in development (C3) |
+| Target | Limit | 1.0 (S10 to S13) | 1.1 (S11 to S13) | 1.2, 150 MHz grade (S12, S13) | 1.3, 150 MHz at lower power (C3, S13) |
 |---|---|---|---|---|---|
 | clk_core setup, slow corner, 5% OCV, 0.23 ns uncertainty | 7.518 ns (6.666 ns for the grade) | +0.328 ns (a lane's byte product, `g_lane[0].u_lane/twiddle_re_q[11]` to `half_rr_high_q[18]`) | +0.327 ns (the same lane path as 1.0) | +0.109 ns (`u_crossbar_east/g_bank[0].data_route_q[2]` to `u_peak/capture_data_q[0]`) | +0.087 ns, goal +0.084 ns (lane 0's `in_halve_q` through the butterfly sum to `sum_re_q[15]`) |
 | Hold, every corner and mode | 0 ns | +0.006 ns fast (port `meas_data[0]`), +0.029 ns typical, +0.067 ns slow | +0.025 ns fast, +0.070 ns typical, +0.125 ns slow | +0.037 ns fast (port `meas_data[31]`), +0.092 ns typical, +0.149 ns slow | +0.040 ns fast (`u_crossbar_east/g_bank[1].data_route_q[3]` to the scan input of its slice's clock enable register), +0.083 ns typical, +0.102 ns slow (goal +0.027 ns) |
@@ -56,7 +56,7 @@ and both of its margins, but has had no release run.
 | Scan | four chains within 10% | four chains of 1,043 to 1,044 flops; shift simulation passes on the final netlist | the same | four chains of 1,232 to 1,233 flops; shift simulation passes on the final netlist | four chains of 1,239 flops; shift simulation passes on the final netlist |
 | Slice placement | two rows, bit order | holds (`make slice-check`) | holds (`make eco-slice-check`) | holds (`make f150-slice-check`) | holds (`make lp-slice-check`) |
 | Coverage; mutants caught | 90% of lines and branches; 85% (26 of 30), 70% in control | 99.77% and 99.70%; 27 of 30, 16 of 20 | 99.77% and 99.70%; 27 of 30, 16 of 20 | 99.78% and 99.71%; 29 of 30, 16 of 20 | 99.78% and 99.71%; 28 of 30, 17 of 20 |
-| Hand-off views | rebuilt views equal the committed ones | `handoff/` rebuilt byte for byte | `handoff/1.1` rebuilt byte for byte | `handoff/1.2` rebuilt byte for byte (LEF, SDC) and entry for entry (Liberty) | `handoff/1.3` rebuilt (6 of 6 items, run C3) |
+| Hand-off views | rebuilt views equal the committed ones | `handoff/` rebuilt byte for byte | `handoff/1.1` rebuilt byte for byte | `handoff/1.2` rebuilt byte for byte (LEF, SDC) and entry for entry (Liberty) | `handoff/1.3` rebuilt byte for byte (6 of 6 items) |
 | ECO (release 1.1's own targets in `signoff/rcor_eco1.toml`, set from the count of its cones before the first physical run): cells added; removed; frozen cells moved or resized; nets routed again | at most 140 (125 copied, up to 15 repair cells); at most 105; none; at most 400 | | 136 (125 copied, 6 fanout and 5 hold buffers); 95; none; 361 | |  |
 | ECO: setup, slow; hold, each corner and mode | at least +0.303 ns (S10 less 25 ps); no worse than S10 (+0.0057 fast, +0.0293 typical, +0.0674 slow) | | +0.327 ns; +0.0251 fast, +0.0705 typical, +0.1245 slow | |  |
 
@@ -65,7 +65,7 @@ setup and hold goals (release 1.2's margins less 25 and 10 ps). synth_cells coun
 standard cell of the synthesized netlist; logic_cells, the project's count,
 leaves out its buffers and tie cells (2,640 and 33 in release 1.0, 2,639 and
 33 in 1.1, 3,160 and 107 in the grade, counted in the netlists S12 signed
-off); neither counts the SRAMs. The sign-off command's size check holds
+off; 3,254 together in release 1.3, whose netlist S13 signed off); neither counts the SRAMs. The sign-off command's size check holds
 logic_cells to 1.5 times the specification's 62,000 cells.
 
 ## What is closed and what is open
@@ -78,14 +78,12 @@ hand-off views, as the Cavite-RCOR release notes list them; the project's
 scripts and CI.
 
 Open:
-- Release 1.3 is not released: development run C3 (commit 43c3c6c) meets its
-  power ceiling (82.54 mW against 88.0 mW) and its margins (setup
-  +0.0875 ns against +0.084 ns, 3.5 ps to spare; hold +0.040 ns against
-  +0.027 ns), but no `make signoff` of all four builds from one commit and no
-  `--release` run of `signoff/rcor_f150_lp.toml` have been run. The sign-off's
-  macro power takes each bank port's enables as independent signals although
-  they are one net, so every release's power reads about 16 mW low (the
-  design note, Power groups and power per MHz).
+- Release 1.3 meets its setup goal by 3.5 ps (+0.0875 ns against +0.084 ns),
+  on lane 0's butterfly sum. Every release's power reads about 16 mW low,
+  since the sign-off's macro power takes each bank port's enables as
+  independent signals although they are one net (the design note, Power
+  groups and power per MHz); release 1.3's ceiling of 88.0 mW is judged on
+  that figure.
 - Release 1.2's setup margin is +0.109 ns, on one crossbar-to-peak path whose
   capture clock arrives 0.54 ns ahead of its launch (the unfinished trial A9:
   Cavite-RCOR release notes, Known limits and open items of the grade).
@@ -141,14 +139,14 @@ and the four-state Icarus simulation with its cut-reset demonstration. Each
 project check is also shown to fail on a bad input there, and every check
 runs even after one fails. On a clean clone with an empty HOME, `.ci/run`
 ended with `14 passed, 0 failed` in 14 minutes 55 seconds for commit 139c71a,
-alone on the machine, and in 25 minutes 12 seconds for commit d5a9096, beside
-another make job; the checks run one after another.
+alone on the machine, in 25 minutes 12 seconds for commit d5a9096, beside
+another make job, and in 19 minutes 0 seconds for commit dd7c579, beside the
+release build S13; the checks run one after another.
 
 Records: `runs/` (run table and records, [Run history](runs/history.rst),
-`runs/signoff.csv`, S12's check lines in `runs/s12/`, mutant proof verdicts in
+`runs/signoff.csv`, S12's check lines in `runs/s12/` and S13's in `runs/s13/`, mutant proof verdicts in
 `runs/formal/`, layout pictures), `handoff/` (each release's views, manifest
-and guide; 1.1's in `handoff/1.1`, 1.2's in `handoff/1.2`, release 1.3's
-development views in `handoff/1.3`) and `doc/` (plan
+and guide; 1.1's in `handoff/1.1`, 1.2's in `handoff/1.2`, 1.3's in `handoff/1.3`) and `doc/` (plan
 with the specification, interface, design review, integration notes, release
 notes, the grades' design notes). Other make targets, the stage signatures
 and the other folders: [Cavite-RCOR release notes](doc/release_notes.rst),
