@@ -31,7 +31,7 @@ Run S13, one uninterrupted `make signoff` of commit dd7c579 in a clean clone
 with an empty build folder and an empty HOME, and `make signoff-release` over
 its build ended with `SIGNOFF PASS` for all four configurations, so nothing of
 the four releases is open. S13 rebuilt releases 1.0, 1.1 and 1.2 byte for byte
-as S12 had (and S12 1.1 as S11, S11 1.0 as S10), and release 1.3 byte for
+as S12 had (S12 had rebuilt S11's, and S11 S10's release 1.0), and release 1.3 byte for
 byte as its development run C3, so each column's figures are those of the
 runs it names (S13 in full: [Cavite-RCOR release notes](doc/release_notes.rst),
 Release 1.3, Sign-off; earlier runs: [Run history](runs/history.rst) and
