@@ -199,8 +199,9 @@ Clocks
      - 40 ns
      - 0.6 ns, 0.05 ns
 
-The two clocks are asynchronous. The block needs no phase or frequency
-relation between them. Every path from one to the other passes the
+The two clocks are asynchronous. The block needs no phase relation between
+them, but clk_core's period must be less than three clk_cfg periods, so that
+a command acts before its acknowledge (Cavite-RCOR interface, Ports). Every path from one to the other passes the
 configuration crossing or a scan lockup latch, and each such path is bounded
 by one clk_core period with no hold check. The block is timed with the
 uncertainty above alone, so the jitter of your clocks must fit within it.
@@ -283,7 +284,7 @@ own cycles after the release. Full behaviour is given in the design plan
      - the core's run, with its armed state, pair count and centre
 
 Hold each reset low for at least 60 ns, which is three clk_cfg cycles and
-eight clk_core cycles, with both clocks running, so that every synchronizer
+seven clk_core cycles (nine in the 150 MHz grade), with both clocks running, so that every synchronizer
 in both domains sees it at a clock edge. Release needs no timing relation to
 either clock at the pin, since each release is synchronized. Inside the
 block, the path from each reset port is bounded by 7.518 ns in func mode and

@@ -73,7 +73,10 @@ Ports
      - 1
      -
      - west
-     - register clock, 50 MHz, asynchronous to clk_core
+     - register clock, 50 MHz, asynchronous to clk_core. clk_core's period
+       must be less than three clk_cfg periods (60 ns at 50 MHz), so that a
+       command acts before its acknowledge. The rated clk_core period leaves
+       52 ns (53 ns in the 150 MHz grade).
    * - ``rst_cfg_n``
      - in
      - 1
@@ -203,7 +206,9 @@ Register map
 
 Addresses are word addresses. Fields not named read as 0 and ignore writes.
 Writes to read-only registers and to unmapped addresses are acknowledged and
-ignored, and reads of unmapped addresses give 0.
+ignored, and reads of unmapped addresses give 0. Only reads of STATUS,
+RESULT_LO to FRAME_COUNT and WINDOW, and writes of CTRL, need the core.
+Every other access is local.
 
 .. list-table::
    :header-rows: 1
@@ -313,14 +318,16 @@ applied it. The bits may be combined, and are applied in one clk_core cycle.
        of the command's own core cycle (see Where requests meet)
 
 The core starts a pair only while armed, when it is idle or has finished
-reading the previous pair's surface. Starting a pair with a nonzero pair count
+reading the previous pair's surface. On an idle core the ready outputs rise on
+the edge after the one on which the START acts. Starting a pair with a nonzero pair count
 steps the count down, and the core disarms itself when the count reaches 0,
 so TILES = N runs N pairs. A START while armed reloads the count and leaves
 the pair in progress alone. STOP ends the run after the pair that is loading
 or in process, and abandons a load that has taken no beat on either stream,
 counting a beat taken on the edge on which the command is applied. A
 LOAD_CENTRE is held until the next pair starts loading, and that pair's
-search window is centred on CENTRE in place of the previous peak.
+search window is centred on CENTRE in place of the previous peak. If that
+pair is abandoned, the centre is dropped.
 
 A command is applied in the core cycle that ends on the clk_core edge on
 which it acts. For the counters, a framing event falls in the cycle that ends
@@ -346,7 +353,8 @@ STATUS
      - a pair is loading (ready outputs may be high)
    * - 2
      - RUNNING
-     - passes or the peak search are in process
+     - passes or the peak search are in process, or a finished pair waits for
+       the result register
    * - 3
      - RESULT_VALID
      - ``res_valid`` is high
@@ -383,8 +391,11 @@ Where requests meet
   handling. The write always takes effect. The engine itself never reads and
   writes one word in the same cycle.
 * START and STOP in one write: STOP wins.
-* A framing event and a STOP in one cycle: the pair is abandoned and the core
-  is disarmed.
+* A framing event and a STOP or START in one cycle: the pair is abandoned and
+  the core is disarmed.
+* A command applied in the cycle that ends on the edge on which a pair starts
+  acts before the start: a STOP keeps the pair from starting, a START's count
+  includes it (with TILES = 1 it is the last), and a LOAD_CENTRE centres it.
 * A new result and a RESULT_LO read in one core cycle: the read returns the
   word before the new one, with its own high half held.
 * A CLEAR and counted events in one core cycle, in releases 1.1 and 1.2: the counters

@@ -313,8 +313,8 @@ tile, so that tile's writes (L cycles after its last read) and its top-bit
 record are complete before it is read again. The next tile pair's load starts
 as soon as the peak tracker has read its last sample of tile M, so the fits
 and the result word overlap the next load. If the result register is still
-full when a result is ready, the result waits in the peak tracker, and the
-next pair's peak search waits for it. No result is lost or overwritten.
+full when the passes end, the finished pair waits before its peak search until
+the register is empty. No result is lost or overwritten.
 
 The schedule is fixed from the clk_core edge that takes the last beat of a
 pair (the later of the two streams' beat 1,023). The first forward pass loads
@@ -425,7 +425,7 @@ Both resets
 
 Minimum reset length
   Each reset must be held low for at least 60 ns, which is three cycles of
-  clk_cfg and eight of clk_core (nine in the 150 MHz grade). The assertion itself acts at once in both
+  clk_cfg and seven of clk_core (nine in the 150 MHz grade). The assertion itself acts at once in both
   domains. The length lets every reset synchronizer, in both domains, see the
   reset at a clock edge, so the handshake registers on both sides are held
   clear for at least two clk_cfg edges together.
