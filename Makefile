@@ -282,7 +282,8 @@ SIGNOFF_OUT := build/signoff
 .PHONY: ci model-test unit-test function early fourstate latency
 
 # Every check runs, even after one has failed, and the last line counts them
-CI_CHECKS := model-test unit-test latency function eco-bench f150-bench f150-unit-test lp-bench lp-unit-test lp-proofs flow-place check-floorplan-fail early fourstate
+CI_CHECKS := model-test unit-test latency function eco-bench f150-bench f150-unit-test lp-bench lp-unit-test lp-proofs \
+  repair-bench lp-repair-bench repair-unit-test flow-place check-floorplan-fail early fourstate
 ci:
 	@mkdir -p build; passed=0; failed=0; failures=""; \
 	for check in $(CI_CHECKS); do \
@@ -439,3 +440,4 @@ mutant-proofs-fail:
 	if BUILD_DIR= bash tests/formal/run.sh --fault > build/formal-fault.log 2>&1; then \
 	  echo "mutant-proofs-fail: the proofs passed a visible mutant"; exit 1; fi
 	@echo "mutant-proofs-fail: the visible mutant gives a counterexample, as it must"
+include flow/repair.mk
