@@ -264,8 +264,9 @@ Resets
 Both resets are active low and asynchronous. Each is asserted at once in
 both domains and released through a two-flop synchronizer in its own domain.
 Each domain also sees the other domain's reset through a synchronizer of its
-own clock, so it enters that reset at once and leaves it two to three of its
-own cycles after the release. Full behaviour is given in the design plan
+own clock and one more register, so it enters that reset on its first edge
+after the assertion and leaves it three to four of its own cycles after the
+release (releases 1.0 to 1.3: at once, and two to three cycles after). Full behaviour is given in the design plan
 (Cavite-RCOR design plan, Clocks and resets).
 
 .. list-table::
@@ -331,7 +332,9 @@ with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, hold them until
 local access is acknowledged on the edge after the one that first samples
 ``cfg_req`` high. An access that needs the core takes 6 clk_cfg cycles, and
 a bank window read can wait up to about 8,500 clk_core cycles for the passes
-to end. ``cfg_wdata[31:16]`` is not read by any register. The register map is
+or the peak search to end (in releases 1.0 to 1.3 also for ``res_ready``,
+while a finished pair waits for the result register; Cavite-RCOR interface,
+Bank window). ``cfg_wdata[31:16]`` is not read by any register. The register map is
 given in full in the interface specification (Cavite-RCOR interface,
 Register map), and in short here:
 

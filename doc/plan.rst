@@ -395,9 +395,14 @@ enabled by ``scan_enable``.
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. Each domain also receives the other's reset
-through a reset synchronizer of its own clock, so it sees the other domain
-enter reset at once and leave it two to three of its own cycles after the
-release.
+through a reset synchronizer of its own clock and registers the received
+reset once more, so that every register that reads it sees it on the same
+edge. A domain therefore sees the other enter reset on its first edge after
+the assertion (or the second, if the assertion falls in that edge's setup
+window) and leave it three to four of its own cycles after the release. In
+releases 1.0 to 1.3 the received reset is read straight from the
+synchronizer, which clears it at once, so registers of one domain can take it
+on different edges when it falls close to one.
 
 Reset of the core alone
   ``rst_core_n`` clears every register of the clk_core domain: the core is
@@ -407,8 +412,11 @@ Reset of the core alone
   kept. On the clk_cfg side, the register file keeps its contents. An access
   that needs the core waits without an acknowledge until the core is out of
   reset, and is then carried out from the start. An access that was in flight
-  when the reset came is repeated in the same way, so its acknowledge and
-  read data always come from the core after the reset. After the release the
+  when the reset came is repeated in the same way, unless its answer had
+  arrived and is taken on the edge that registers the reset. That answer comes
+  whole, acknowledge and read data together, from the core before the reset.
+  Every other acknowledge and its read data come from the core after the
+  reset. After the release the
   core stays disarmed, with both ready outputs low, until a start command.
 
 Reset of the register side alone
@@ -509,6 +517,11 @@ taken across the crossing is of a stable word.
      - ``rst_core_n``, ``rst_cfg_n``
      - the other domain's reset, seen at once and released after two to
        three local edges
+   * - ``core_alive_q``, ``cfg_alive_q``
+     - clk_cfg, clk_core
+     - clk_cfg reset, clk_core reset
+     - the received reset, registered once more, the only copy that the
+       side's logic reads
 
 The register port inputs go straight to clk_cfg registers, since they come
 with the 11 ns west budget and are held until ``cfg_ack``. CENTRE, TILES and
@@ -590,27 +603,39 @@ reset took exactly 6 cycles.
 Resets
 """"""
 
-Both reset synchronizers assert at once, so each side sees the other domain
-enter reset in the same instant and holds its handshake state clear from its
-next edge. Each received toggle passes one register more than the received
-reset, and the clear has priority, so a toggle changed by a reset is never
-taken as an answer.
+Both reset synchronizers assert at once, and each side registers the other
+domain's received reset once more on its own clock (``core_alive_q``,
+``cfg_alive_q``), so every register of the side sees it on the same edge.
+Each side holds its handshake state clear from its second edge after the
+other domain enters reset (its third, if the reset falls within the first
+edge's setup window). Each received toggle passes two synchronizer stages and
+``response_seen_q`` or ``request_seen_q``, one register more than the
+received reset, and the clear has priority, so a toggle changed by a reset is
+never taken as an answer. Releases 1.0 to 1.3 read the received reset
+straight from its synchronizer, which the reset clears at once, so there
+registers of one side can take it on different edges when it falls close to
+one.
 
 Core reset
   The core side is cleared at once, including the response toggle and
-  ``holding_q``. ``core_alive`` falls in the same instant, and from then on the
-  register file ignores ``response_done``, so an answer that was about to be
-  taken is dropped. The access stays pending with ``cfg_ack`` low. When
-  ``core_alive`` rises, two to three clk_cfg edges after the release, the
-  request is sent again from the start with the register values of that
-  moment. Its acknowledge and read data therefore come from the core after
-  the reset. Local accesses go on as usual throughout.
+  ``holding_q``. ``core_alive`` falls on the first clk_cfg edge after the
+  reset (the second, if the reset falls within that edge's setup window), and
+  from then on the register file ignores ``response_done``. An answer that has
+  arrived by that edge is still taken on it, acknowledge and read data
+  together, with the data from before the reset. A later answer is dropped,
+  and the access stays pending with ``cfg_ack`` low. When ``core_alive``
+  rises, three to four clk_cfg edges after the release, the request is sent
+  again from the start with the register values of that moment, so its
+  acknowledge and read data come from the core after the reset. Local
+  accesses go on as usual throughout.
 
 Register reset
   ``rst_cfg_n`` clears the register file, ``cfg_ack``, ``cfg_rdata`` and the
-  clk_cfg side of the crossing at once. The core side clears on its next edge,
-  which abandons a command or read that has not been applied yet and drops
-  ``window_request``. The response register is left as it is and is never
+  clk_cfg side of the crossing at once. The core side clears on its second
+  clk_core edge after the reset (its third, if the reset falls within the
+  first edge's setup window). A command or read served on the first edge
+  still acts, and any later one is abandoned, with ``window_request``
+  dropped. The response register is left as it is and is never
   read. If a RESULT_LO read had been served before the reset, ``holding_q``
   keeps the high half it took. If you hold ``cfg_req`` through the release,
   the access is taken on the first clk_cfg edge after the register file
@@ -625,11 +650,10 @@ reset. While the other domain is in reset its toggle is 0, and the receiving
 side stays clear until two of its own edges after the release, by which time
 both stages hold 0. This holds for any reset length.
 
-Because the reset synchronizers assert at once, the clear already leads the
-toggle by an edge, and no simulation of this RTL can show the extra register
-at work. It keeps the clear ahead even if the other domain's reset were seen
-a full cycle late, as it would be behind a reset filter or a synchronizer that
-asserts on a clock edge.
+The received reset reaches the handshake registers through one register of
+the receiving clock, and the toggle through three, so the clear stays ahead
+of a toggle that the reset changed even when the first synchronizer stage
+takes the change on the edge right after the reset.
 
 Floorplan
 ---------

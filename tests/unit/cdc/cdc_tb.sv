@@ -286,6 +286,33 @@ module cdc_tb;
   int      cfg_resets;
   realtime core_reset_end;
 
+  // Releases 1.4 and 1.5 register the received core reset once more on clk_cfg, so an
+  // answer that has arrived can still be acknowledged, with its data from before the reset,
+  // on the first clk_cfg edge after rst_core_n falls, or on the second when the fall is
+  // within the setup window of the first. +repaired_core_reset allows exactly that, and
+  // releases 1.0 to 1.3 run without it. The setup window is taken as clk_cfg's setup
+  // uncertainty.
+  localparam realtime SetupWindow = 0.6;
+
+  bit          repaired_core_reset;
+  int          repaired_acks;
+  realtime     core_reset_start;
+  int          core_reset_epoch;
+  logic [31:0] hold_before_reset[$];
+
+  function automatic bit in_repaired_window(input realtime edge_time, input int edge_epoch);
+    realtime first_edge;
+    if (!repaired_core_reset || edge_epoch != core_reset_epoch || edge_time < core_reset_start) begin
+      return 1'b0;
+    end
+    first_edge = CfgHalf + 2.0 * CfgHalf * $floor((core_reset_start - CfgHalf) / (2.0 * CfgHalf) + 1.0);
+    if (edge_time > first_edge - 0.0005 && edge_time < first_edge + 0.0005) begin
+      return 1'b1;
+    end
+    return first_edge - core_reset_start < SetupWindow
+           && edge_time > first_edge + 2.0 * CfgHalf - 0.0005 && edge_time < first_edge + 2.0 * CfgHalf + 0.0005;
+  endfunction
+
   // Start a reset 1 ps clear of both clocks' edges, so that the edge and the reset
   // never share a time step
   function automatic bit on_clock_edge(input realtime t);
@@ -302,6 +329,9 @@ module cdc_tb;
     end
     rst_core_n = 1'b0;
     epoch++;
+    core_reset_start = $realtime;
+    core_reset_epoch = epoch;
+    hold_before_reset = hold_candidates;
     hold_candidates.delete();
     hold_candidates.push_back(32'd0);
     #(width);
@@ -424,7 +454,7 @@ module cdc_tb;
   // write needs exactly one in the current epoch.
   task automatic drain_commands(input bit is_command, input bit acknowledged, input logic [3:0] bits,
                                 input logic [9:0] centre, input logic [15:0] tiles, input realtime start,
-                                input int current_epoch);
+                                input int current_epoch, input bit previous_allowed = 1'b0);
     int per_epoch[int];
     int epochs_seen;
     epochs_seen = 0;
@@ -456,7 +486,8 @@ module cdc_tb;
         end
       end
     end
-    if (is_command && acknowledged && !per_epoch.exists(current_epoch)) begin
+    if (is_command && acknowledged && !per_epoch.exists(current_epoch)
+        && !(previous_allowed && per_epoch.exists(current_epoch - 1))) begin
       fail("CTRL write acknowledged without a command since the last core reset");
     end
     if (is_command && acknowledged && epochs_seen > 1) begin
@@ -524,6 +555,7 @@ module cdc_tb;
     int          ack_epoch;
     logic        ack_core_in_reset;
     logic [31:0] hold_at_edge[$];
+    bit          repaired_ack;
 
     kind = kind_of(write, addr);
     drive_delay = 2.0 + real'($urandom_range(9000, 0)) / 1000.0;
@@ -616,6 +648,9 @@ module cdc_tb;
       end
     end
 
+    // An acknowledge that the repaired crossing may still give at a core reset
+    repaired_ack = in_repaired_window(edge_time, ack_epoch);
+
     // A core access with no reset near it makes the plain round trip
     quiet = !restarted && ack_epoch == segment_epoch && core_reset_end < segment_start - 200.0 && !ack_core_in_reset;
 
@@ -638,7 +673,7 @@ module cdc_tb;
       end
       KindCoreRead: begin
         if (addr == 12'h005) begin
-          if (!hold_allows(hold_at_edge, rdata_now)) begin
+          if (!hold_allows(hold_at_edge, rdata_now) && !(repaired_ack && hold_allows(hold_before_reset, rdata_now))) begin
             fail($sformatf("RESULT_HI gave %08h, not the held half", rdata_now));
           end
         end else begin
@@ -649,12 +684,14 @@ module cdc_tb;
             if (sample_epoch[i] == ack_epoch && sample_matches(i, addr, rdata_now)) begin
               found = 1'b1;
               held.push_back(sample_result[i][63:32]);
+            end else if (repaired_ack && sample_epoch[i] == ack_epoch - 1 && sample_matches(i, addr, rdata_now)) begin
+              found = 1'b1;
             end
           end
           if (!found) begin
             fail($sformatf("read %03h gave %08h, which the core did not hold during the access", addr, rdata_now));
           end
-          if (found && addr == 12'h004 && epoch == ack_epoch) begin
+          if (found && addr == 12'h004 && epoch == ack_epoch && held.size() > 0) begin
             hold_candidates = held;
           end
         end
@@ -662,14 +699,15 @@ module cdc_tb;
         drain_serves(1'b0, 11'd0);
       end
       KindCommand: begin
-        drain_commands(1'b1, 1'b1, wdata[3:0], expect_centre, expect_tiles, first_start, ack_epoch);
+        drain_commands(1'b1, 1'b1, wdata[3:0], expect_centre, expect_tiles, first_start, ack_epoch, repaired_ack);
         drain_serves(1'b0, 11'd0);
       end
       default: begin
         bit found;
         found = 1'b0;
         foreach (serve_time[i]) begin
-          if (serve_time[i] >= segment_start && serve_time[i] <= ack_time && serve_epoch[i] == ack_epoch
+          if (serve_time[i] >= segment_start && serve_time[i] <= ack_time
+              && (serve_epoch[i] == ack_epoch || (repaired_ack && serve_epoch[i] == ack_epoch - 1))
               && serve_addr[i] == addr[10:0] && serve_data[i] == rdata_now) begin
             found = 1'b1;
           end
@@ -684,10 +722,12 @@ module cdc_tb;
 
     // Core accesses wait for the core and answer from its present epoch
     if (kind == KindCoreRead || kind == KindCommand || kind == KindWindow) begin
-      if (ack_core_in_reset || (epoch == ack_epoch && ack_time < core_reset_end)) begin
+      if (repaired_ack) begin
+        repaired_acks++;
+      end else if (ack_core_in_reset || (epoch == ack_epoch && ack_time < core_reset_end)) begin
         fail("core access acknowledged while the core was in reset");
       end
-      if (ack_epoch != segment_epoch) begin
+      if (ack_epoch != segment_epoch && !repaired_ack) begin
         repeated++;
       end
       if (core_reset_end > segment_start) begin
@@ -795,6 +835,10 @@ module cdc_tb;
     int which;
     bit background_done;
     epoch = 0;
+    repaired_core_reset = $test$plusargs("repaired_core_reset");
+    if (repaired_core_reset) begin
+      $display("cdc: an answer may be acknowledged on the first clk_cfg edge after a core reset, as the repaired crossing does");
+    end
     model_centre = '0;
     model_tiles = '0;
     hold_candidates.push_back(32'd0);
@@ -926,6 +970,9 @@ module cdc_tb;
              aborted, held_through_reset, repeated, repeated_commands);
     $display("cdc: core round trip %0d to %0d clk_cfg cycles from the edge that samples cfg_req, window reads up to %0d",
              core_cycles_min, core_cycles_max, window_cycles_max);
+    if (repaired_core_reset) begin
+      $display("cdc: %0d answers from before a core reset acknowledged on the edge after it", repaired_acks);
+    end
     if (ack_rises != acked) begin
       fail($sformatf("%0d acknowledges for %0d accesses", ack_rises, acked));
     end

@@ -7,6 +7,13 @@ rtl=${RTL_DIR:-$root/rtl}
 out=${BUILD_DIR:-$root/build/cdc}
 seeds=${SEEDS:-"1 2 3 4 5 6 7 8"}
 
+# Releases 1.4 and 1.5 may acknowledge an answer that has arrived on the first clk_cfg edge
+# after a core reset, and REPAIRED_CORE_RESET=1 lets the check allow that
+options=()
+if [ "${REPAIRED_CORE_RESET:-0}" = "1" ]; then
+  options=(+repaired_core_reset)
+fi
+
 # The kit's clock-gate model does not build in Verilator, so a behavioural one is named here
 gate_model=${SLGCP_MODEL:-$root/tests/unit/models/sg13g2_slgcp_1.sv}
 if [ ! -f "$gate_model" ]; then
@@ -30,7 +37,7 @@ fi
 failed=0
 for seed in $seeds; do
   echo "cdc: seed $seed"
-  "$out/obj/Vcdc_tb" +verilator+seed+$seed > "$out/seed_$seed.log" 2>&1
+  "$out/obj/Vcdc_tb" +verilator+seed+$seed "${options[@]}" > "$out/seed_$seed.log" 2>&1
   status=$?
   grep -E '^(cdc:|ERROR)' "$out/seed_$seed.log" | sed 's/^/  /'
   verdict=$(grep -E '^(PASS|FAIL) ' "$out/seed_$seed.log" | tail -n 1)
