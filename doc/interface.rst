@@ -156,6 +156,12 @@ stream has started one. On a framing event:
 * both ready outputs fall on the edge that takes the beat, so no further beat
   is taken.
 
+A STATUS or FRAME_COUNT read shows the framing flag and the count from the
+same edge on which ARMED and LOADING clear. In releases 1.0 to 1.3 both
+follow one edge later, so a read that the core samples on the edge right
+after the beat's can show the core disarmed with FRAMING clear and the old
+count.
+
 No result is given for an abandoned pair. Because no port carries a tile
 identity, the block cannot pair tiles again by itself once a source has
 slipped. Before each start command you must therefore bring both sources to
@@ -374,9 +380,13 @@ clk_core cycles after ``cfg_req`` is sampled.
 Bank window
 ^^^^^^^^^^^
 
-A window read is served when the engine is idle or loading, since only then is
-port A of the banks free. A read that arrives during the passes or the peak
-search waits for them to end, up to about 8,500 clk_core cycles. During a load
+A window read is served when the engine is idle or loading, or while a
+finished pair waits for the result register, since only then is port A of the
+banks free. A read that arrives during the passes or the peak search waits for
+them to end, at most about 8,500 clk_core cycles from its arrival whatever
+``res_ready`` does. Releases 1.0 to 1.3 serve it only when the engine is idle
+or loading, so there a read that meets a waiting pair also waits for
+``res_ready`` to take the result ahead of it. During a load
 the word read is whatever the bank holds in that cycle. After a pair, tile M
 holds the correlation surface in natural order and tile R the reference
 spectrum in bit-reversed order, until the next pair starts loading. To read a

@@ -46,9 +46,12 @@ repair-bench: repair-sources
 lp-repair-bench: lp-repair-sources
 	signoff run $(R15_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/lp-repair-bench
 
-# Release 1.4's layout: release 1.0's flow and settings on release 1.4's RTL
+# Release 1.4's layout: release 1.0's flow and settings on release 1.4's RTL, with the grade's two
+# post-route repair rounds before fill. Run R2 ended routing with -0.005 ns of hold at the fast
+# corner, on the scan input of g_lane[1].u_lane/out_saturations[0] from the peak tracker, where
+# release 1.0's layout had +0.006 ns at its worst.
 R14_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(R14_FLOW) RTL_DIR=$(R14_SRC)/rtl STAGE_OVERRIDES=flow/repair \
-  HANDOFF_REFERENCES=flow/repair/handoff_references_1.4.txt
+  FINISH_FROM=repair2 HANDOFF_REFERENCES=flow/repair/handoff_references_1.4.txt
 
 repair-synth: repair-sources
 	$(R14_MAKE) synth

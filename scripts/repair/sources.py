@@ -35,7 +35,7 @@ def main():
     # Apply the repair patches on top, stopping on any hunk that does not apply exactly
     for name in PATCHES:
         patch = (args.repair / name).absolute()
-        if not patch.is_file():
+        if not patch.is_file() or patch.stat().st_size == 0:
             sys.exit(f"repair sources: no {name}")
         result = subprocess.run(["patch", "-p0", "--forward", "--batch", "--no-backup-if-mismatch", "--fuzz=0",
                                  "-d", str(output), "-i", str(patch)], capture_output=True, text=True)
