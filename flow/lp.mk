@@ -108,4 +108,13 @@ lp-fourstate:
 lp-scan-shift:
 	bash scripts/scan_shift.sh --netlist $(LP_FLOW)/final.v --chains $(LP_FLOW)/reports/scan_chains.txt
 
-LP_SCRIPTS := lp-tied-gates lp-check-floorplan lp-slice-check lp-measures lp-latency lp-fourstate lp-scan-shift
+LP_SCRIPTS := lp-tied-gates lp-check-floorplan lp-slice-check lp-measures lp-latency lp-fourstate lp-scan-shift \
+  lp-bank-power
+
+# The workload power of release 1.3's sign-off run with each bank port's enables taken as the one
+# net they are, against the grade's ceiling of 88.0 mW (Cavite-RCOR 150 MHz grade at lower power,
+# Power groups and power per MHz); it needs the power check's folder of a sign-off run
+.PHONY: lp-bank-power
+lp-bank-power:
+	python3 scripts/lp/bank_power.py $(SIGNOFF_OUT)/rcor_f150_lp --ceiling-mw 88.0 --work $(LP_DIR)/bank_power \
+	  --threads $(F150_THREADS)

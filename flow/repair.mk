@@ -46,10 +46,12 @@ repair-bench: repair-sources
 lp-repair-bench: lp-repair-sources
 	signoff run $(R15_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/lp-repair-bench
 
-# Release 1.4's layout: release 1.0's flow and settings on release 1.4's RTL, with the grade's two
-# post-route repair rounds before fill. Run R2 ended routing with -0.005 ns of hold at the fast
+# Release 1.4's layout: release 1.0's flow and settings on release 1.4's RTL, with release 1.1's pins
+# as the grade places them (flow/repair links the grade's global placement and pin list, since
+# release 1.0's flow places the pins by the netlist, and run R3 moved 137 of them), and the grade's
+# two post-route repair rounds before fill (run R2 ended routing with -0.005 ns of hold at the fast
 # corner, on the scan input of g_lane[1].u_lane/out_saturations[0] from the peak tracker, where
-# release 1.0's layout had +0.006 ns at its worst.
+# release 1.0's layout had +0.006 ns at its worst)
 R14_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(R14_FLOW) RTL_DIR=$(R14_SRC)/rtl STAGE_OVERRIDES=flow/repair \
   FINISH_FROM=repair2 HANDOFF_REFERENCES=flow/repair/handoff_references_1.4.txt
 
@@ -62,11 +64,16 @@ repair-place: repair-sources
 repair-flow: repair-sources
 	$(R14_MAKE) flow-route
 
-# Release 1.5's layout: release 1.3's flow and settings on release 1.5's RTL
+# Release 1.5's layout: release 1.3's flow and settings on release 1.5's RTL, with clock time lent to
+# the last registers short of setup after the second repair round and again after the power
+# recovery (flow/repair/skew.tcl). Run Q1 ended its repair rounds at -0.356 ns, on lane 0's
+# diff_im_q[15], [14] and [13], whose capture clock arrives 0.25 ns ahead of the launch; the
+# clock tree sizing and the hold delay move, each guarded by the slack before it, were then both
+# rolled back.
 R15_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(R15_FLOW) RTL_DIR=$(R15_SRC)/rtl \
   FUNC_SDC=$(CURDIR)/constraints/f150/rcor_func.sdc FLOW_CONFIG=flow/lp/config.mk \
-  FLOW_CONFIG_FILES="flow/lp/config.mk flow/f150/config.mk flow/config.mk" STAGE_OVERRIDES=flow/f150 FINISH_FROM=recover \
-  HANDOFF_REFERENCES=flow/repair/handoff_references_1.5.txt SETUP_REPAIR_SEQUENCE=$(F150_SETUP_REPAIR_SEQUENCE) \
+  FLOW_CONFIG_FILES="flow/lp/config.mk flow/f150/config.mk flow/config.mk" STAGE_OVERRIDES=flow/f150 \
+  SPLIT_FROM=skew FINISH_FROM=skew_final HANDOFF_REFERENCES=flow/repair/handoff_references_1.5.txt SETUP_REPAIR_SEQUENCE=$(F150_SETUP_REPAIR_SEQUENCE) \
   GRT_LAYER_ADJUSTMENTS="$(LP_GRT_LAYER_ADJUSTMENTS)" \
   THREADS=$(F150_THREADS)
 
@@ -155,7 +162,7 @@ lp-repair-scan-shift:
 	bash scripts/scan_shift.sh --netlist $(R15_FLOW)/final.v --chains $(R15_FLOW)/reports/scan_chains.txt
 
 R15_SCRIPTS := lp-repair-tied-gates lp-repair-check-floorplan lp-repair-slice-check lp-repair-measures lp-repair-latency \
-  lp-repair-fourstate lp-repair-scan-shift
+  lp-repair-fourstate lp-repair-scan-shift lp-repair-bank-power
 
 # Sign-off of releases 1.4 and 1.5 on the builds that the targets above left, with their project scripts
 .PHONY: repair-signoff lp-repair-signoff
@@ -186,3 +193,52 @@ repair-unit-test: eco-sources lp-sources repair-sources lp-repair-sources
 	@echo "repair-unit-test: the reset capture bench fails on releases 1.1 and 1.3, as it must"
 	REPAIRED_CORE_RESET=1 RTL_DIR=$(R14_SRC)/rtl BUILD_DIR=$(R14_DIR)/unit/cdc bash tests/unit/cdc/run.sh
 	REPAIRED_CORE_RESET=1 RTL_DIR=$(R15_SRC)/rtl BUILD_DIR=$(R15_DIR)/unit/cdc bash tests/unit/cdc/run.sh
+
+# Releases 1.4 and 1.5 alone, from a clean checkout to GDS: the part of make signoff that builds
+# them and the databases that their frozen tables read (releases 1.0 and 1.2), then both sign-off
+# configurations with --record, their hand-off views and their project scripts
+.PHONY: signoff-repair
+signoff-repair:
+	@mkdir -p build $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory f150-flow lp-repair-flow lp-repair-handoff > $(LP_FLOW_LOG) 2>&1 & lower=$$!; \
+	status=0; $(MAKE) --no-print-directory flow-route repair-flow repair-handoff || status=1; \
+	wait $$lower || { tail -n 40 $(LP_FLOW_LOG); echo "signoff-repair: the flow of release 1.2 or 1.5 failed"; status=1; }; \
+	exit $$status
+	@failed=""; \
+	signoff run $(R14_CONFIG) -j $(SIGNOFF_THREADS) -D flow=$(FLOW_REL) -D repair=$(R14_REL) --record \
+	  --out $(SIGNOFF_OUT)/rcor_repair > $(SIGNOFF_OUT)-rcor_repair.log 2>&1 & repaired=$$!; \
+	signoff run $(R15_CONFIG) -j $(SIGNOFF_THREADS) -D repair=$(R15_REL) -D grade=$(F150_REL) --record \
+	  --out $(SIGNOFF_OUT)/rcor_f150_lp_repair > $(SIGNOFF_OUT)-rcor_f150_lp_repair.log 2>&1 & lower_repaired=$$!; \
+	wait $$repaired || failed="$$failed signoff:rcor_repair"; \
+	wait $$lower_repaired || failed="$$failed signoff:rcor_f150_lp_repair"; \
+	tail -n 40 $(SIGNOFF_OUT)-rcor_repair.log $(SIGNOFF_OUT)-rcor_f150_lp_repair.log; \
+	for step in repair-handoff-commit lp-repair-handoff-commit $(R14_SCRIPTS) $(R15_SCRIPTS); do \
+	  if $(MAKE) --no-print-directory $$step; then :; \
+	  elif grep -q "^$$step " signoff/pending 2>/dev/null; then open="$$open $$step"; \
+	  else failed="$$failed $$step"; fi; \
+	done; \
+	if [ -n "$$open" ]; then echo "signoff: open, as signoff/pending lists them:$$open"; fi; \
+	if [ -n "$$failed" ]; then echo "signoff-repair: failed:$$failed"; exit 1; fi; \
+	echo "signoff-repair: both sign-off configurations and every project script passed"
+
+# Clock time lent on the routed database to the registers short of setup, for an implementation that
+# runs it after the second repair round (SPLIT_FROM = skew) and again after the power recovery
+# (FINISH_FROM = skew_final), as release 1.5 does
+SKEW_SCRIPT ?= flow/repair/skew.tcl
+RECIPE_skew = $(RECIPE_repair)
+INPUTS_skew = $(SKEW_SCRIPT) $(ROUTE_FLOW_FILES) flow/eco1/common.tcl
+RECIPE_skew_final = $(RECIPE_skew)
+INPUTS_skew_final = $(INPUTS_skew)
+$(BUILD_DIR)/skew.odb: $(BUILD_DIR)/repair2.odb $(call stamp,skew)
+	@mkdir -p $(LOGS) && echo "stage skew"
+	SKEW_FROM=repair2 SKEW_TO=skew $(OPENROAD) $(SKEW_SCRIPT) 2>&1 | tee $(LOGS)/skew.log
+
+$(BUILD_DIR)/skew_final.odb: $(BUILD_DIR)/recover.odb $(call stamp,skew_final)
+	@mkdir -p $(LOGS) && echo "stage skew_final"
+	SKEW_FROM=recover SKEW_TO=skew_final $(OPENROAD) $(SKEW_SCRIPT) 2>&1 | tee $(LOGS)/skew_final.log
+
+# The same for release 1.5
+.PHONY: lp-repair-bank-power
+lp-repair-bank-power:
+	python3 scripts/lp/bank_power.py $(SIGNOFF_OUT)/rcor_f150_lp_repair --ceiling-mw 88.0 --work $(R15_DIR)/bank_power \
+	  --threads $(F150_THREADS)

@@ -7,12 +7,12 @@ import pathlib
 import subprocess
 import sys
 
-PATCHES = ["rtl.patch", "bench.patch"]
-
-# The released sources that each repaired release starts from, and the script that builds them
+# The released sources that each repaired release starts from, the script that builds them, and the
+# patches on top. Release 1.4 also resets its lanes' output flags (rtl_1.4.patch), since its
+# netlist sums unknown flags of idle lanes into the counters in a four-state simulation.
 BASES = {
-    "1.4": ("release 1.1", ["scripts/eco/sources.py"]),
-    "1.5": ("release 1.3", ["scripts/lp/sources.py", "--period", "{period}"]),
+    "1.4": ("release 1.1", ["scripts/eco/sources.py"], ["rtl.patch", "rtl_1.4.patch", "bench.patch"]),
+    "1.5": ("release 1.3", ["scripts/lp/sources.py", "--period", "{period}"], ["rtl.patch", "bench.patch"]),
 }
 
 
@@ -24,7 +24,7 @@ def main():
     parser.add_argument("--output", type=pathlib.Path, required=True)
     args = parser.parse_args()
     output = args.output.absolute()
-    base_name, command = BASES[args.release]
+    base_name, command, patches = BASES[args.release]
     if "{period}" in command and args.period is None:
         sys.exit(f"repair sources: release {args.release} needs --period")
 
@@ -33,7 +33,7 @@ def main():
     subprocess.run([sys.executable, *command, "--output", str(output)], check=True)
 
     # Apply the repair patches on top, stopping on any hunk that does not apply exactly
-    for name in PATCHES:
+    for name in patches:
         patch = (args.repair / name).absolute()
         if not patch.is_file() or patch.stat().st_size == 0:
             sys.exit(f"repair sources: no {name}")

@@ -1,0 +1,1 @@
+../f150/global_place.tcl
