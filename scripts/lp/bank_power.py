@@ -263,7 +263,8 @@ def read_timer(text):
 
 
 def check_wiring(name, pins):
-    # The correction holds only where each port's enables are one net and the other enable is tied low
+    # The correction holds only where each port's enables are one signal (one net, or one net behind
+    # buffers that the repairs added) and the other enable is tied low
     for port, (clock, joined, tied) in PORTS.items():
         missing = [pin for pin in (clock, *joined, tied) if pin not in pins]
         if missing:
@@ -271,6 +272,9 @@ def check_wiring(name, pins):
         nets = {pins[pin]["net"] for pin in joined}
         if len(nets) != 1:
             raise Failure(f"{name}: {' and '.join(joined)} are on different nets ({', '.join(sorted(nets))})")
+        duties = [pins[pin]["duty"] for pin in joined]
+        if max(duties) - min(duties) > 1e-6:
+            raise Failure(f"{name}: {' and '.join(joined)} have different duties ({', '.join(map(str, duties))})")
         if pins[tied]["density"] != 0 or pins[tied]["duty"] != 0:
             raise Failure(f"{name}: {tied} is not held low in the workload ({pins[tied]['density']:g}/s, "
                           f"duty {pins[tied]['duty']:g})")

@@ -57,6 +57,22 @@ proc workload_of {pin} {
 }
 
 # Set a port's enables to one duty, keeping their toggles
+# Net behind any buffers and delay cells, so that a repair buffer on one enable pin leaves it one signal
+proc root_net {pin} {
+  set net [get_nets -of_objects $pin]
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return $net
+    }
+    set cell [get_property [get_cells -of_objects $driver] ref_name]
+    if {![string match sg13g2_buf_* $cell] && ![string match sg13g2_dlygate* $cell]} {
+      return $net
+    }
+    set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+  }
+}
+
 proc hold_port {inst ports duty} {
   foreach port $ports {
     set pin [pin_of $inst $port]
@@ -74,7 +90,7 @@ foreach inst $banks {
     lassign [workload_of $pin] density duty
     set origin [lindex [get_property $pin activity] 2]
     lappend saved $pin $density $duty
-    puts "PIN $name $port [string map {\\ {}} [get_full_name [get_nets -of_objects $pin]]] $density $duty $origin"
+    puts "PIN $name $port [string map {\\ {}} [get_full_name [root_net $pin]]] $density $duty $origin"
   }
   report_state $inst signed
 
