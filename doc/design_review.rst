@@ -405,12 +405,13 @@ are the rows' tests.
      - The design note's own figures show that the sign-off's macro power
        takes each bank port's memory enable and read or write enable as
        independent, although they are one net, so the banks' access power
-       reads about 16 mW low (30.9 mW for the eight against 14.5 mW).
-     - Listed as a weakness of the power figure in the design note and the
-       release notes; release 1.3 changes neither the bank enables nor their
-       wiring, so it reads low by the same amount and takes no saving from it.
-     - none; the figure is the sign-off's
-     - listed
+       reads 15.9 mW low (31.74 mW for the eight against 15.86 mW on release
+       1.2's power run).
+     - None in the design. ``scripts/lp/bank_power.py`` gives the corrected
+       figure from a sign-off power run, and release 1.3 misses its 88.0 mW
+       ceiling on it (row ``lp-bank-power`` of ``signoff/pending``).
+     - ``make lp-bank-power``, ``make lp-repair-bank-power``
+     - open
    * - LP-12
      - low
      - Small faults of the design note: its unit table counted the clock
@@ -426,3 +427,71 @@ enables and the read data path untouched, and the slot buffers exactly
 equivalent to the delay lines in edges of their own clock. It did not check
 whether the slice placement script, the bench or the bank use monitor name the
 removed stage registers.
+
+Port repairs
+------------
+
+Releases 1.4 and 1.5 repair three faults at the ports that every release up to
+1.3 has. Each row gives the case, the repair in the RTL patch and the test that
+fails on the released RTL and passes on the repaired one. The bench runs and
+the sign-off's fault check passed under ``signoff run --only
+lock,design,bench,faults`` on both repaired configurations (15 of 15 and 16
+of 16 bench items, 2 of 2 faults each), and ``make repair-unit-test`` passed.
+The reset capture bench fails on releases 1.1 and 1.3 with 504 errors each, for
+example ``STATUS read acknowledged at edge 35 gave 4000003b, which no source of
+001 held``, the previous RESULT_LO word returned as STATUS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 14 8
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - PR-01
+     - medium
+     - The framing events are registered once more before they reach the
+       counters, so FRAMING and FRAME_COUNT change one edge after the edge
+       on which a framing event disarms the core. A STATUS read that the core
+       samples on the edge right after the beat's returns 0x00000000 (ARMED,
+       LOADING and FRAMING all clear) where 0x00000010 is due, and
+       FRAME_COUNT read the same way returns 0 where 1 is due, so a host that
+       polls STATUS can see a run end with no framing flag.
+     - The register views count the events on their way with the flag and
+       the count. The counter registers and the CLEAR rule of release 1.1 are
+       unchanged.
+     - bench ``framing_edge``; sign-off fault ``framing_view``
+     - passed
+   * - PR-02
+     - medium
+     - A window read is served only when the engine is idle or loading. A
+       finished pair that waits for the result register leaves port A free
+       but holds the read, so with ``res_ready`` low the read, and every
+       access behind it, STOP and STATUS included, waits for as long as the
+       result sink waits.
+     - The read is also served while a finished pair waits. The peak
+       tracker's first read comes two edges after the edge that leaves the
+       wait, after the window's read, so the two never meet on port A. The
+       interface (Bank window) gives the bound of about 8,500 clk_core
+       cycles, which now holds whatever ``res_ready`` does.
+     - bench ``window_wait``; sign-off fault ``window_wait``
+     - passed
+   * - PR-03
+     - medium
+     - Each domain reads the other's reset straight from its synchronizer,
+       which the reset clears at once. When ``rst_core_n`` falls in the
+       setup window of the clk_cfg edge that takes a read's answer, the
+       acknowledge, the core access flag and the read data's clock gate can
+       resolve differently, so ``cfg_ack`` rises with the previous read's
+       word, or the read data register gets a runt clock and loads only some
+       bits. The core side reads the received register reset the same way.
+     - Each domain registers the received reset once more with its own
+       clock and reset, and every register that reads it takes that copy, so
+       all see the reset on the same edge. An answer taken on that edge comes
+       whole from before the reset; the design plan (Clocks and resets) gives
+       the rule.
+     - unit bench ``reset_capture`` (``make repair-unit-test``)
+     - passed

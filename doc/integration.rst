@@ -8,7 +8,7 @@ stream on its south edge and is controlled through a register port on its
 west edge. It runs on two asynchronous clocks, clk_core at 7.518 ns and
 clk_cfg at 20 ns.
 
-Three releases are signed off (Cavite-RCOR release notes). Release 1.1
+Six releases exist (Cavite-RCOR release notes). Release 1.1
 (commit df00da7, run S11) differs from release 1.0 only in what a CLEAR does
 to the counters in its own core cycle (Cavite-RCOR interface, Where requests
 meet). It is an ECO on release 1.0's routed database: the outline, pins,
@@ -34,6 +34,27 @@ takes) are given in the design plan (Engine and schedule, The 150 MHz
 grade); its power on the workload is 95.7 mW at the typical corner, against 68.4 mW.
 The outline and signal pins in this guide apply to it; its timing
 figures are in its hand-off guide (``handoff/1.2/README.rst``).
+
+Release 1.3 (commit dd7c579, run S13) is the 150 MHz grade at lower power, a drop-in replacement
+of release 1.2 with its views in ``handoff/1.3``. Its sign-off power of 82.5 mW on the workload
+counts each bank port's two enables as independent signals although they are one net; counted as
+the one net, it draws 98.42 mW, over the grade's ceiling of 88.0 mW, and release 1.5 draws 98.16 mW
+(Cavite-RCOR 150 MHz grade at lower power, Power groups and power per MHz).
+
+Releases 1.4 and 1.5 carry three repairs at the ports and nothing else: the framing flag and
+FRAME_COUNT show a framing event from the edge on which the core disarms, a window read is also
+served while a finished pair waits for the result register, and each side of the configuration
+crossing registers the other's received reset once more, so that an acknowledge always comes with
+its read data (Cavite-RCOR interface, Framing and Bank window; Cavite-RCOR design plan, Clocks and
+resets). Release 1.4 is the 133 MHz block with release 1.1's function, release 1.5 the 150 MHz
+grade at lower power with release 1.3's. Each is a new layout on the same die with the same pins
+in the same places and order as the release it replaces, with its views in ``handoff/1.4`` and
+``handoff/1.5``. Both are commit ec3407a. The sign-off command passed them in the development runs
+R5 and Q3, and neither has a release run yet: release 1.4 with setup +0.337 ns, fast hold +0.032 ns and 68.1 mW on the
+workload, release 1.5 with +0.152 ns, +0.043 ns and 82.3 mW by the sign-off (98.16 mW with the
+banks' enables as one net, so release 1.5 misses the grade's ceiling as release 1.3 does).
+Releases 1.0 to 1.3 keep the three faults as known limits (Cavite-RCOR release notes, Known
+limits of releases 1.0 to 1.3); use release 1.4 or 1.5 for a new chip.
 
 Release 1.0 is signed off by run S10, its release run, which is
 ``make signoff`` from a clean checkout of commit 6a9d2af with an empty build

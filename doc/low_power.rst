@@ -230,13 +230,16 @@ What the figures show:
 - The sign-off's macro power takes the macro's read and write enables as independent signals,
   although each port's memory enable and its read or write enable are one net here, so each
   bank's access energy is weighted by the square of its enable's duty (bank M: 0.561 squared for
-  reads and 0.585 squared for writes give 2.94 mW of the 3.11 mW). With the enables taken as the
-  one signal that they are, the macro's access energy (26.0 pJ a read, 33.4 pJ a write at the
-  typical corner) gives 5.12 mW for each M bank and 2.60 mW for each R bank, 30.9 mW for the
-  eight against the sign-off's 14.5 mW, so the sign-off's power of release 1.2 reads about 16 mW
-  low. This is a weakness of the figure that the power limit is judged on, listed in the release
-  notes; release 1.3 changes neither the bank enables nor how they are wired, so it reads low by
-  the same amount, and no saving is taken from it.
+  reads and 0.585 squared for writes give 2.94 mW of the 3.11 mW). ``scripts/lp/bank_power.py``
+  recomputes the banks' power in the sign-off's own OpenSTA session, with each port's enables taken
+  as the one net that they are (each port evaluated off and on and weighted by its enable's duty),
+  and reproduces the rest of the sign-off's figure exactly. On run S12's power run it gives
+  5.26 mW for each M bank and 2.68 mW for each R bank, 31.74 mW for the eight against the
+  sign-off's 15.86 mW, so release 1.2 draws 111.53 mW on the workload against the sign-off's
+  95.65 mW. The access energy alone (26.0 pJ a read, 33.4 pJ a write at the typical corner, times
+  each port's accesses) gives 30.92 mW; the rest is the address, data and mask pins and leakage.
+  Release 1.3 changes neither the bank enables nor their wiring, so its figure reads low by the
+  same amount, and no saving is taken from the banks.
 
 Savings
 -------
@@ -415,7 +418,10 @@ form); a setup repair by sizing follows. The runs are C1 to C3 in Runs of releas
 Result of run C3 (sign-off, workload, typical corner; ``runs/lp/breakdown_c3.rst``): 82.54 mW against
 B4's 90.88 mW, 8.34 mW of saving against the estimate of 8.7 mW; the clock tree buffers drew
 15.87 mW against 24.16 mW, and the clock group 16.06 mW against 24.37 mW. Release 1.3 so draws
-13.1 mW (13.7%) less than release 1.2's 95.65 mW, 0.550 mW per MHz, within the 88.0 mW ceiling
-with 5.5 mW to spare. Setup is +0.0875 ns against the goal of +0.084 ns (B4: +0.035 ns) and fast
-hold +0.040 ns against +0.027 ns. The third attempt that the ceiling allows was not needed. The
-release run S13 rebuilt C3's database byte for byte and read the same figures.
+13.1 mW (13.7%) less than release 1.2's 95.65 mW, 0.550 mW per MHz on the sign-off's figure, whose
+power check passes against the 88.0 mW ceiling. With the banks counted as the one net that each
+port's enables are (``make lp-bank-power``), release 1.3 draws 98.42 mW on the workload,
+10.42 mW over the ceiling, so release 1.3 misses its power ceiling on that figure and is not
+signed off on it (``signoff/pending``, row ``lp-bank-power``). Setup is +0.0875 ns against the goal
+of +0.084 ns (B4: +0.035 ns) and fast hold +0.040 ns against +0.027 ns. The release run S13
+rebuilt C3's database byte for byte and read the same figures.

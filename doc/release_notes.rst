@@ -3,7 +3,8 @@ Cavite-RCOR release notes
 
 Cavite-RCOR (``rcor``) is the two-dimensional Rayleigh correlator of an OFDR
 strain interrogator, built as one flat hard block in IHP SG13G2 for 133 MHz, and in a 150 MHz
-grade (release 1.2) with a lower-power form of it (release 1.3).
+grade (release 1.2) with a lower-power form of it (release 1.3). Releases 1.4 and 1.5 repair
+three faults at the ports of releases 1.1 and 1.3.
 For each pair of tiles, one from the measurement scan and one from the stored
 reference, each 64 spectral bins by 16 fiber segments of complex Q1.15
 samples, it takes both 2D FFTs, multiplies the measurement spectrum by the
@@ -24,6 +25,16 @@ repository keeps no tags.
      - Release run
      - Sign-off configuration
      - Change
+   * - 1.5
+     - ec3407a
+     - none yet (development run Q3)
+     - ``signoff/rcor_f150_lp_repair.toml``
+     - release 1.3 with three repairs at the ports, a new layout on release 1.3's die and pins
+   * - 1.4
+     - ec3407a
+     - none yet (development run R5)
+     - ``signoff/rcor_repair.toml``
+     - release 1.1 with the same three repairs, a new layout on release 1.1's die and pins
    * - 1.3
      - dd7c579
      - S13
@@ -49,6 +60,145 @@ repository keeps no tags.
      - ``signoff/rcor.toml``
      - first release
 
+Releases 1.4 and 1.5
+--------------------
+
+Releases 1.4 and 1.5 repair three faults at the ports that releases 1.0 to 1.3 have (Known
+limits of releases 1.0 to 1.3), and change nothing else that a user sees. Release 1.4 is the
+133 MHz block with release 1.1's function, a drop-in replacement of release 1.1, and release 1.5
+the 150 MHz grade at lower power with release 1.3's function, a drop-in replacement of releases
+1.2 and 1.3. Both are commit ec3407a. Neither has a release run yet: their figures are those of the
+development runs R5 (release 1.4) and Q3 (release 1.5), each signed off with ``--record``.
+
+What changes at the ports:
+
+* STATUS and FRAME_COUNT show a framing event from the edge on which it disarms the core (the
+  register views count the events on their way to the counters).
+* A bank window read is also served while a finished pair waits for the result register, so it
+  is answered within about 8,500 clk_core cycles of its arrival whatever ``res_ready`` does.
+* Each side of the configuration crossing registers the other side's received reset once more
+  before any logic reads it, so every capture point sees a reset on the same edge. An answer that
+  has arrived by the first clk_cfg edge after ``rst_core_n`` falls (the second, if the fall is in
+  that edge's setup window) is still acknowledged on that edge, whole, with its data from before
+  the reset; the other side of the crossing takes a register reset one clk_core edge later than
+  before. The timing is in the design plan (Clocks and resets, and The configuration crossing,
+  Resets).
+
+How they are made. The RTL change is ``repair/rtl.patch``, on release 1.1's sources for release
+1.4 and on release 1.3's for release 1.5 (``scripts/repair/sources.py``). Release 1.4 also resets
+its lanes' two output flags with their valid (``repair/rtl_1.4.patch``), so that the project's
+four-state simulation passes on its netlist (Runs of releases 1.4 and 1.5, R4). The bench is the
+released one with ``repair/bench.patch``, which adds the runs ``framing_edge`` and
+``window_wait`` (Top-level testbench, Releases 1.4 and 1.5 bench); the reset capture bench
+(``tests/unit/reset_capture``) covers the third repair. Each test fails on the released RTL:
+the sign-off's fault check runs each bench run on the repaired sources with its repair taken out
+(``repair/faults``), and ``make repair-unit-test`` runs the reset capture bench on releases 1.1
+and 1.3, where it must fail. Both are new layouts in their own build folders:
+``make repair-flow`` runs release 1.0's flow with release 1.1's pins (the grade's pin list and
+global placement stage), its own global route stage and the grade's two post-route repair rounds;
+``make lp-repair-flow`` runs release 1.3's flow with a stage that lends clock time to the last
+registers short of setup (``flow/repair/skew.tcl``) after the second repair round and after the
+power recovery. The runs and their decisions are in Runs of releases 1.4 and 1.5
+(``runs/repair.rst``).
+
+Sign-off
+^^^^^^^^
+
+Run R5 (release 1.4, ``runs/repair/signoff_r5.txt``) ended with ``SIGNOFF PASS rcor_repair: 32
+passed`` (not applicable: levels, record) and run Q3 (release 1.5, ``runs/repair/signoff_q3.txt``)
+with ``SIGNOFF PASS rcor_f150_lp_repair: 32 passed``, each with ``--record``, its frozen table (4 of
+4: the ports, pins, pin order and outline of release 1.0's database for release 1.4 and of
+release 1.2's for release 1.5), its fault check (2 of 2) and its rebuilt check (6 of 6) passing.
+The project's scripts passed on both databases but for the bank power of release 1.5
+(``runs/repair/scripts.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (R5)
+     - Release 1.5 (Q3)
+   * - Setup, slow corner
+     - +0.337 ns
+     - +0.152 ns (goal +0.084 ns)
+   * - Hold, fast, typical and slow corners
+     - +0.032, +0.059, +0.092 ns
+     - +0.043, +0.099, +0.193 ns (goal +0.027 ns)
+   * - Clock slew at the typical corner; clk_core port skew at slow
+     - 136.8 ps; 0.212 ns
+     - 118.5 ps; 0.124 ns
+   * - Power on the workload, typical corner (sign-off)
+     - 68.12 mW
+     - 82.28 mW (ceiling 88.0 mW)
+   * - The same with each bank port's enables as one net (``scripts/lp/bank_power.py``)
+     - not computed
+     - 98.16 mW, over the ceiling
+   * - IR drop
+     - 0.18%
+     - 0.18%
+   * - synth_cells; logic_cells; placed cells
+     - 39,262; 36,663; 51,093
+     - 44,815; 41,577; 59,252
+   * - LVS
+     - 136,196 instances, 51,689 nets, 231 ports
+     - 139,090 instances, 59,830 nets, 231 ports
+   * - DRC
+     - 862 KLayout rules clean
+     - 862 KLayout rules clean
+   * - Tile cycles on the workload; pass latency
+     - 9,426; 11
+     - 9,438; 12
+   * - Coverage; mutants caught
+     - 99.78% of lines, 99.71% of branches; 27 of 30, 16 of 20
+     - 99.79%, 99.71%; 28 of 30, 16 of 20
+
+Known limits and open items of releases 1.4 and 1.5
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* Release 1.5 passes the sign-off's power check at 82.28 mW, but counted with each bank port's
+  enables as the one net that they are it draws 98.16 mW, 10.16 mW over the 88.0 mW ceiling, so it
+  is not signed off on that figure (``signoff/pending``, row ``lp-repair-bank-power``). The repairs
+  change neither the bank enables nor their wiring, so this is release 1.3's miss again.
+* Neither release has a release run: ``make signoff`` now builds all six releases, and
+  ``make signoff-repair`` builds releases 1.4 and 1.5 with the databases that their frozen tables
+  read, but neither has been run from a clean checkout. ``--release`` was not run on either.
+* Mutants 3, 23, 30, 97, 99, 107 and 110 survive release 1.4's draw and 3, 15, 97, 105, 109 and
+  110 release 1.5's; no mutant proof has been run on their RTL. Release 1.5's 110 leaves
+  ``u_cdc.u_cfg_alive.stage1_q`` without its reset; with the received reset registered once more
+  it only moves the end of a register reset as the core side sees it by one clk_core edge, which
+  is reasoning, not a test.
+* In a zero-delay simulation the registered received reset always lets an answer through on the
+  first clk_cfg edge after ``rst_core_n`` falls; the second edge, which the design plan allows
+  for a fall in the first edge's setup window, cannot be simulated, and the patched bench does
+  not allow it. Its resets run's check of an access raised at the core reset's release takes
+  the acknowledge on edge 8 or 9, and releases 1.4 and 1.5 always give 9; the registered reset
+  allows 10 as well, which a zero-delay simulation does not give either.
+* The reset capture bench resolves each capture point to the value from before or after the
+  reset within its edge; a late resolution into the next cycle, the reset's release and both
+  resets together are not modelled (Reset capture bench).
+* Release 1.5's worst setup path is the input path from ``meas_valid``; the stage that lends clock
+  time leaves registers on port paths alone, since the port budgets count from the mean clock
+  arrival.
+
+Known limits of releases 1.0 to 1.3
+-----------------------------------
+
+Releases 1.0 to 1.3 have three faults at the ports, which releases 1.4 and 1.5 repair
+(Cavite-RCOR design review, Port repairs). Their sources stay as they are, so that ``make`` still
+rebuilds each of them.
+
+* FRAMING and FRAME_COUNT follow a framing event one edge after the edge on which it disarms the
+  core, so a STATUS or FRAME_COUNT read that the core samples on the edge right after the beat's
+  shows the core disarmed with FRAMING clear and the old count (Cavite-RCOR interface, Framing).
+* A bank window read is served only when the engine is idle or loading. While a finished pair
+  waits for the result register, the read, and every register access behind it, waits for
+  ``res_ready`` to take the result ahead (Cavite-RCOR interface, Bank window).
+* A core reset that falls within the setup window of the clk_cfg edge that takes a core read's
+  answer can raise ``cfg_ack`` with the previous read's word in ``cfg_rdata``, or load only some
+  bits of the read data register, because the received reset goes straight from its
+  synchronizer to several capture points (Cavite-RCOR design plan, Clocks and resets). The core
+  side takes the received register reset the same way.
+
 Release 1.3
 -----------
 
@@ -56,8 +206,9 @@ Release 1.3 is the 150 MHz grade at lower power: release 1.2's function, ports, 
 at the ports, cycles, die and pins, with a power ceiling of 88.0 mW on the workload at the
 typical corner (``signoff/rcor_f150_lp.limits.toml``) and the configuration's own margins of
 +0.084 ns setup and +0.027 ns hold (``signoff/rcor_f150_lp.toml``). Release 1.3 is commit
-dd7c579, and run S13 is its release run. It draws 82.54 mW on the workload, against release 1.2's
-95.65 mW. The design note (Cavite-RCOR 150 MHz grade at lower power) gives
+dd7c579, and run S13 is its release run. It draws 82.54 mW on the workload by the sign-off's
+figure, against release 1.2's 95.65 mW, and 98.42 mW with each bank port's enables counted as the
+one net that they are, over the ceiling (Known limits and open items below). The design note (Cavite-RCOR 150 MHz grade at lower power) gives
 release 1.2's power breakdown and the savings; the runs are in Runs of release 1.3
 (``runs/lp.rst``).
 
@@ -134,8 +285,12 @@ Known limits and open items:
 - Release 1.3 meets the setup goal by 3.5 ps (+0.0875 against +0.084 ns), on lane 0's butterfly
   sum and the slice clock enable paths.
 - The sign-off's macro power takes each bank port's memory enable and its read or write enable
-  as independent signals, although they are one net, so every release's power reads about 16 mW
-  low (design note, Power groups and power per MHz); the ceiling is judged on that figure.
+  as independent signals, although they are one net, so every release's power reads about
+  15.9 mW low (design note, Power groups and power per MHz). Counted as one net
+  (``make lp-bank-power`` on the typical power run of this release's database, rebuilt byte for
+  byte), release 1.3 draws 98.42 mW on the workload, over the 88.0 mW ceiling, so release 1.3
+  misses its power ceiling on that figure and is not signed off on it (``signoff/pending``, row
+  ``lp-bank-power``).
 - The specification's limits call 62,000 cells a ceiling of twice the planned size, while the
   sign-off command takes 62,000 as the planned size and holds logic_cells to 1.5 times it.
 

@@ -266,3 +266,19 @@ applicable: levels, faults, record`` (check lines in ``runs/s13/``, figures equa
 not applicable: levels, faults``, its record check passing 16 of 16 items against
 ``runs/signoff.csv`` and its rebuilt check 6 of 6, after 976 s, beside the other three releases'
 ``--release`` runs, which passed too. Setup meets its goal by 3.5 ps.
+
+Power with the banks' enables as one net
+-----------------------------------------
+
+Release 1.3's database was built again from a clean build folder in the session of releases 1.4
+and 1.5, byte for byte as C3's (SHA-256 55ea76e7...), and ``signoff run signoff/rcor_f150_lp.toml
+--only power`` read 82.543 mW, C3's figure. ``make lp-bank-power`` on that run reproduced the
+total exactly and put the eight banks at 31.741 mW against the sign-off's 15.860 mW, so release
+1.3 draws 98.424 mW on the workload, 10.42 mW over the 88.0 mW ceiling::
+
+    bank power: sign-off total 82.543 mW, reproduced 82.543 mW (+0.000%)
+    bank power: corrected total 98.424 mW, ceiling 88.000 mW
+    bank power: FAIL: the corrected total 98.424 mW is over the ceiling of 88.000 mW
+
+``signoff/pending`` lists the miss (row ``lp-bank-power``).
+

@@ -363,6 +363,94 @@ does not produce.
      - 0
      - 730,439, 730,739 and 863,168 routed
      - `Runs of the 150 MHz grade <grade_f150.rst>`_ (releases 1.0, 1.1 and 1.2)
+   * - R1
+     - uncommitted: release 1.0's flow on release 1.4's sources, as in 04ddb8f but for its global route stage
+     - global route (stopped, DRT-0073)
+     - 37,342
+     - -0.33 before repair
+     - \-
+     - \-
+     - 0
+     - \-
+     - 507,228 at synthesis
+     - `Runs of releases 1.4 and 1.5 <repair.rst>`_
+   * - R2
+     - R1 with release 1.4's own global route stage
+     - GDS
+     - 37,342
+     - +0.185
+     - 0.00
+     - -0.005 (fast)
+     - 0
+     - 0
+     - 730,868 routed
+     - `Runs of releases 1.4 and 1.5 <repair.rst>`_
+   * - R3
+     - R2 with the grade's post-route repair rounds
+     - GDS, sign-off (failed on frozen pins)
+     - 37,342
+     - +0.181
+     - 0.00
+     - +0.031 (fast)
+     - 0
+     - 0
+     - 731,403 routed
+     - `Runs of releases 1.4 and 1.5 <repair.rst>`_
+   * - R4
+     - R3 with release 1.1's pins
+     - GDS (four-state simulation failed)
+     - 37,342
+     - +0.260
+     - 0.00
+     - +0.031 (fast)
+     - 0
+     - 0
+     - \-
+     - `Runs of releases 1.4 and 1.5 <repair.rst>`_
+   * - R5
+     - ec3407a
+     - GDS, sign-off with ``--record``
+     - 36,663
+     - +0.337
+     - 0.00
+     - +0.032 (fast)
+     - 0
+     - 0
+     - 728,630 routed
+     - `Runs of releases 1.4 and 1.5 <repair.rst>`_ (release 1.4)
+   * - Q1
+     - uncommitted: release 1.3's flow on release 1.5's sources, as in 04ddb8f
+     - power recovery (stopped)
+     - 41,577
+     - -0.356
+     - -0.59 after the first repair round
+     - +0.035 (fast)
+     - 0
+     - 0
+     - 873,004 at global route
+     - `Runs of releases 1.4 and 1.5 <repair.rst>`_
+   * - Q2
+     - Q1 with the skew stage after the second repair round
+     - skew stage (rolled back on hold)
+     - 41,577
+     - +0.090 in the rejected stage
+     - \-
+     - +0.024 (fast) in the rejected stage
+     - 0
+     - 0
+     - \-
+     - `Runs of releases 1.4 and 1.5 <repair.rst>`_
+   * - Q3
+     - ec3407a
+     - GDS, sign-off with ``--record``
+     - 41,577
+     - +0.148
+     - 0.00
+     - +0.043 (fast)
+     - 0
+     - 0
+     - 847,287 routed
+     - `Runs of releases 1.4 and 1.5 <repair.rst>`_ (release 1.5)
 
 The mutant equivalence proofs of each release are not flow runs; their runs
 F01 to F05 are in `Mutant proof runs <formal.rst>`_.

@@ -55,3 +55,31 @@ rcor_f150_lp,setup_slack_ns,0.087487
 rcor_f150_lp,synth_cells,44858
 rcor_f150_lp,timed_endpoints,22258
 rcor_f150_lp,wire_length_um,3.6741e+06
+rcor_f150_lp_repair,bench_tile_cycles,9438
+rcor_f150_lp_repair,cell_area_um2,847287
+rcor_f150_lp_repair,core_area_um2,2.45751e+06
+rcor_f150_lp_repair,die_area_um2,2.52047e+06
+rcor_f150_lp_repair,excepted_endpoints,1504
+rcor_f150_lp_repair,exceptions,14
+rcor_f150_lp_repair,hold_slack_ns,0.043088
+rcor_f150_lp_repair,max_delays_ns,26.666
+rcor_f150_lp_repair,period_ns,6.666
+rcor_f150_lp_repair,power_mw,82.2768
+rcor_f150_lp_repair,setup_slack_ns,0.151811
+rcor_f150_lp_repair,synth_cells,44815
+rcor_f150_lp_repair,timed_endpoints,22266
+rcor_f150_lp_repair,wire_length_um,3.61784e+06
+rcor_repair,bench_tile_cycles,9426
+rcor_repair,cell_area_um2,728630
+rcor_repair,core_area_um2,2.45751e+06
+rcor_repair,die_area_um2,2.52047e+06
+rcor_repair,excepted_endpoints,1504
+rcor_repair,exceptions,14
+rcor_repair,hold_slack_ns,0.031976
+rcor_repair,max_delays_ns,27.518
+rcor_repair,period_ns,7.518
+rcor_repair,power_mw,68.1182
+rcor_repair,setup_slack_ns,0.336646
+rcor_repair,synth_cells,39262
+rcor_repair,timed_endpoints,19090
+rcor_repair,wire_length_um,2.85726e+06
