@@ -16,7 +16,7 @@ S13 rebuilt the three databases of S12 byte for byte, and release 1.3's
 byte for byte as its development run C3 had built it stage by stage (Runs of
 release 1.3, S13).
 
-In the session of releases 1.4 and 1.5 the databases of releases 1.0, 1.2 and 1.3 were built
+Beside runs R5 and Q3 of releases 1.4 and 1.5 the databases of releases 1.0, 1.2 and 1.3 were built
 again in an empty build folder, for the frozen tables of the new releases and for release 1.3's
 power with the banks' enables as one net, and each came out byte for byte as S13's (Runs of
 releases 1.4 and 1.5).

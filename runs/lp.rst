@@ -270,7 +270,7 @@ not applicable: levels, faults``, its record check passing 16 of 16 items agains
 Power with the banks' enables as one net
 -----------------------------------------
 
-Release 1.3's database was built again from a clean build folder in the session of releases 1.4
+Release 1.3's database was built again from a clean build folder beside runs R5 and Q3 of releases 1.4
 and 1.5, byte for byte as C3's (SHA-256 55ea76e7...), and ``signoff run signoff/rcor_f150_lp.toml
 --only power`` read 82.543 mW, C3's figure. ``make lp-bank-power`` on that run reproduced the
 total exactly and put the eight banks at 31.741 mW against the sign-off's 15.860 mW, so release

@@ -149,6 +149,6 @@ rcor_f150_lp_repair: 32 passed``: setup +0.152 ns, hold +0.043 ns, power 82.28 m
 ``make lp-repair-bank-power``, which puts release 1.5 at 98.16 mW with each bank port's enables as
 one net, over the 88.0 mW ceiling; ``signoff/pending`` lists it.
 
-The frozen references were built in the same session: release 1.0's database came out byte for
+The frozen references were built beside R5 and Q3: release 1.0's database came out byte for
 byte as S13's (SHA-256 887c48e9...), and release 1.2's too (c60563f5...). Release 1.3 was rebuilt
 for its power run, also byte for byte (55ea76e7...).

@@ -27,7 +27,7 @@ release is named by its commit; the repository keeps no tags. The figures of
 releases 1.4 and 1.5 come from runs R5 and Q3 of commit ec3407a.
 
 | Release | Commit | Release run | Configuration | Change |
-|---|---|---|---|---|---|---|
+|---|---|---|---|---|
 | 1.5 | ec3407a | none yet (development run Q3) | `signoff/rcor_f150_lp_repair.toml` | release 1.3 with three repairs at the ports (the framing flag and FRAME_COUNT on the edge that disarms the core, a window read served while a finished pair waits for the result register, and the received resets registered once more in the crossing); a new layout on release 1.3's die and pins |
 | 1.4 | ec3407a | none yet (development run R5) | `signoff/rcor_repair.toml` | release 1.1 with the same three repairs; a new layout on release 1.1's die and pins |
 | 1.3 | dd7c579 | S13 | `signoff/rcor_f150_lp.toml` | the 150 MHz grade at 82.5 mW on the workload by the sign-off's figure (98.42 mW counting the banks' enables as one net), with release 1.2's function, ports, cycles, die and pins: register groups behind clock gates of their own, and a clock tree power recovery on the built tree |
@@ -48,8 +48,9 @@ with an empty build folder and an empty HOME, and `make signoff-release` over
 its build ended with `SIGNOFF PASS` for releases 1.0 to 1.3. S13 rebuilt
 releases 1.0, 1.1 and 1.2 byte for byte as S12 had (S12 had rebuilt S11's,
 and S11 S10's release 1.0), and release 1.3 byte for byte as its development
-run C3; this session's build of release 1.0 (the frozen reference of release
-1.4) gave the same database again. Each column's figures are those of the runs
+run C3; the builds of releases 1.0, 1.2 and 1.3 made beside runs R5 and Q3
+(the frozen references of releases 1.4 and 1.5, and release 1.3's power run)
+gave the same databases again. Each column's figures are those of the runs
 it names (S13: Cavite-RCOR release notes, Release 1.3, Sign-off; releases 1.4
 and 1.5: [Runs of releases 1.4 and 1.5](runs/repair.rst); earlier runs:
 [Run history](runs/history.rst) and [Runs of release 1.3](runs/lp.rst)).
@@ -110,11 +111,12 @@ Open:
   the bank power of 1.5) passing, and `make signoff`, which now rebuilds all six
   releases, has not been run from a clean checkout since. Their views carry
   the development runs' verdicts.
-- Mutants 3, 23, 30, 97, 99, 107 and 110 survive release 1.4's draw (the
-  changes that survive release 1.1's), and 3, 15, 97, 105, 109 and 110 release
-  1.5's, among them 110, `u_cdc.u_cfg_alive.stage1_q` never reset, which is
-  new with the registered received reset. No mutant proof has been run on
-  the RTL of releases 1.4 and 1.5.
+- Mutants 3, 23, 30, 97, 99, 107 and 110 survive release 1.4's draw, and 3,
+  15, 97, 105, 109 and 110 release 1.5's, among them 110, which leaves
+  `u_cdc.u_cfg_alive.stage1_q` without its reset. They were not compared
+  change by change with the survivors of releases 1.1 and 1.3, no mutant proof
+  has been run on the RTL of releases 1.4 and 1.5, and no test was added for
+  them.
 - Release 1.3 meets its setup goal by 3.5 ps (+0.0875 ns against +0.084 ns),
   on lane 0's butterfly sum.
 - Release 1.2's setup margin is +0.109 ns, on one crossbar-to-peak path whose
@@ -150,7 +152,7 @@ SG13G2 kit (`$PDK_ROOT`), and the `signoff` command, the project's sign-off
 tool, which the project needs. Only its verdict `SIGNOFF PASS` is signed off.
 
 | Command | What it does |
-|---|---|---|---|
+|---|---|
 | `make ci` | the checks of every landing, ending with a line `N passed, N failed`; `.ci/run` calls it |
 | `make signoff` | rebuilds release 1.0, the release 1.1 ECO, the 150 MHz grade, release 1.3 and releases 1.4 and 1.5 from a clean checkout to GDS with their hand-off views, runs the six sign-off configurations with `--record`, writes the hand-off guides from their reports, and runs the project's own scripts on the six databases; a script that `signoff/pending` lists is reported as open |
 | `make signoff-release` | the six configurations with `--release` over the build that `make signoff` left |
