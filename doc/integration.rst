@@ -282,13 +282,14 @@ above within 1 ps.
 Resets
 ------
 
-Both resets are active low and asynchronous. Each is asserted at once in
-both domains and released through a two-flop synchronizer in its own domain.
-Each domain also sees the other domain's reset through a synchronizer of its
-own clock and one more register, so it enters that reset on its first edge
-after the assertion and leaves it three to four of its own cycles after the
-release (releases 1.0 to 1.3: at once, and two to three cycles after). Full behaviour is given in the design plan
-(Cavite-RCOR design plan, Clocks and resets).
+Both resets are active low and asynchronous. Each is asserted at once in its
+own domain and released through a two-flop synchronizer there. The other
+domain sees it through a synchronizer of its own clock and one more register,
+so it enters that reset on its first edge after the assertion (the second, if
+the assertion falls in that edge's setup window) and leaves it three to four
+of its own cycles after the release (releases 1.0 to 1.3: at once, and two to
+three cycles after). Full behaviour is given in the design plan (Cavite-RCOR
+design plan, Clocks and resets).
 
 .. list-table::
    :header-rows: 1
@@ -336,10 +337,13 @@ run as follows:
 An access that needs the core while it is in reset waits without an
 acknowledge and is carried out from the start once the core is out of reset,
 and an access that was in flight when the reset came is repeated in the same
-way (RV-15), so you need not repeat it. A first bit in mid-tile, or a beat
-without a first bit where a tile should start, is a framing event. The pair
-is then abandoned, FRAME_COUNT steps, the FRAMING flag is set and the core is
-disarmed (RV-17). Recover as after a core reset, from step 1. The findings
+way (RV-15), so you need not repeat it. The exception is an access whose
+answer has arrived by the first clk_cfg edge after the reset (the second, if
+the reset falls in that edge's setup window): that edge acknowledges it with
+its read data from before the reset (Cavite-RCOR interface, Register port).
+A first bit in mid-tile, or a beat without a first bit where a tile should
+start, is a framing event. The pair is then abandoned, FRAME_COUNT steps, the
+FRAMING flag is set and the core is disarmed (RV-17). Recover as after a core reset, from step 1. The findings
 RV-13 to RV-17 are covered by the bench runs ``framing``, ``resets`` and
 ``centre`` and the crossing unit test, which passed on the RTL (Cavite-RCOR
 design review).

@@ -205,7 +205,10 @@ request held high through the release is taken once the reset has ended.
 While only the core is in reset, local accesses complete as usual, and an
 access that needs the core waits without an acknowledge until the core is out
 of reset and is then carried out from the start. An access that was in flight
-when the core reset came is repeated in the same way.
+when the core reset came is repeated in the same way, unless its answer has
+arrived by the first clk_cfg edge after ``rst_core_n`` falls (the second, if
+the fall is in that edge's setup window): that edge acknowledges it with its
+read data from before the reset.
 
 Register map
 ^^^^^^^^^^^^

@@ -412,12 +412,13 @@ Reset of the core alone
   kept. On the clk_cfg side, the register file keeps its contents. An access
   that needs the core waits without an acknowledge until the core is out of
   reset, and is then carried out from the start. An access that was in flight
-  when the reset came is repeated in the same way, unless its answer had
-  arrived and is taken on the edge that registers the reset. That answer comes
-  whole, acknowledge and read data together, from the core before the reset.
-  Every other acknowledge and its read data come from the core after the
-  reset. After the release the
-  core stays disarmed, with both ready outputs low, until a start command.
+  when the reset came is repeated in the same way, unless its answer has
+  arrived by the first clk_cfg edge after the reset (the second, if the reset
+  falls in that edge's setup window), which registers the reset and takes
+  that answer. The answer comes whole, acknowledge and read data together,
+  from the core before the reset. Every other acknowledge and its read data
+  come from the core after the reset. After the release the core stays
+  disarmed, with both ready outputs low, until a start command.
 
 Reset of the register side alone
   ``rst_cfg_n`` clears the register file to its reset values, drops
@@ -425,7 +426,10 @@ Reset of the register side alone
   requester must raise ``cfg_req`` again after the reset (or hold it, in
   which case it is taken once the reset has ended). The core keeps running,
   with the armed state, pair count and centre that earlier commands set. A
-  request the core was serving is abandoned and its answer is discarded.
+  command that the core serves by its first clk_core edge after the reset
+  (its second, if the reset falls within the first edge's setup window)
+  still acts, a later one is abandoned, and the answer of any access is
+  discarded.
 
 Both resets
   Each side keeps its handshake state cleared while either domain is in
@@ -433,10 +437,12 @@ Both resets
 
 Minimum reset length
   Each reset must be held low for at least 60 ns, which is three cycles of
-  clk_cfg and seven of clk_core (nine in the 150 MHz grade). The assertion itself acts at once in both
-  domains. The length lets every reset synchronizer, in both domains, see the
-  reset at a clock edge, so the handshake registers on both sides are held
-  clear for at least two clk_cfg edges together.
+  clk_cfg and seven of clk_core (nine in the 150 MHz grade). The assertion
+  acts at once in its own domain, and the other domain sees it on its first
+  edge after the assertion (the second, if the assertion falls in that
+  edge's setup window). The length lets every reset synchronizer, in both
+  domains, see the reset at a clock edge, so the handshake registers on both
+  sides are held clear for at least two clk_cfg edges together.
 
 The configuration crossing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
