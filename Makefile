@@ -283,17 +283,24 @@ clean-flow:
 SIGNOFF_OUT := build/signoff
 .PHONY: ci model-test unit-test function early fourstate latency
 
-# Every check runs, even after one has failed, and the last line counts them
+# Every check runs, even after one has failed, and the last line counts them. The checks that
+# build release 1.0's layout (build/flow) run in a lane of their own beside the rest, which read
+# only the release sources and their own folders; a check that leaves no result counts as failed.
 CI_CHECKS := model-test unit-test latency function eco-bench f150-bench f150-unit-test lp-bench lp-unit-test lp-proofs \
-  repair-bench lp-repair-bench repair-unit-test flow-place check-floorplan-fail early fourstate
+  repair-bench lp-repair-bench repair-unit-test
+CI_FLOW_CHECKS := flow-place check-floorplan-fail early fourstate
 ci:
-	@mkdir -p build; passed=0; failed=0; failures=""; \
-	for check in $(CI_CHECKS); do \
-	  echo "ci: running $$check"; \
-	  if $(MAKE) --no-print-directory $$check; then \
-	    passed=$$((passed + 1)); echo "ci: $$check passed"; \
+	@mkdir -p build; rm -f build/ci-checks.txt build/ci-flow.txt; \
+	MAKE="$(MAKE)" bash scripts/ci_lane.sh flow $(CI_FLOW_CHECKS) > build/ci-flow.log 2>&1 & flow=$$!; \
+	MAKE="$(MAKE)" bash scripts/ci_lane.sh checks $(CI_CHECKS); \
+	wait $$flow; \
+	echo "ci: the flow lane's log follows"; cat build/ci-flow.log; \
+	passed=0; failed=0; failures=""; \
+	for check in $(CI_CHECKS) $(CI_FLOW_CHECKS); do \
+	  if cat build/ci-checks.txt build/ci-flow.txt 2>/dev/null | grep -qx "passed $$check"; then \
+	    passed=$$((passed + 1)); \
 	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$check"; echo "ci: $$check FAILED"; \
+	    failed=$$((failed + 1)); failures="$$failures $$check"; \
 	  fi; \
 	done; \
 	if [ -n "$$failures" ]; then echo "ci: failed:$$failures"; fi; \
