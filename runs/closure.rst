@@ -439,8 +439,8 @@ six items.
 S10: release 1.0
 ----------------
 
-Commit 6a9d2af, tagged ``v1.0``: the flow of b5db5da with S08's views. In a
-clean clone with an empty build folder, ``make signoff
+Commit 6a9d2af, release 1.0 (the repository carries no tag for it): the flow
+of b5db5da with S08's views. In a clean clone with an empty build folder, ``make signoff
 SIGNOFF_FLAGS=--release`` rebuilt the block from synthesis to GDS in 22
 minutes on 8 threads and wrote the hand-off views. Its sign-off step stopped
 at once with ``SIGNOFF ERROR: CI and releases compare figures with the
