@@ -441,8 +441,11 @@ include flow/f150.mk
 include flow/lp.mk
 
 # Formal proofs that the surviving mutants are invisible at the ports (outside CI, about 5 to 7
-# minutes each): release 1.0's RTL, release 1.1's (the ECO sources) and release 1.2's (the grade's)
-.PHONY: mutant-proofs mutant-proofs-eco1 mutant-proofs-f150 mutant-proofs-f150-fail mutant-proofs-fail
+# minutes each): release 1.0's RTL, release 1.1's (the ECO sources), release 1.2's (the grade's),
+# release 1.4's and release 1.5's (the repaired sources)
+.PHONY: mutant-proofs mutant-proofs-eco1 mutant-proofs-f150 mutant-proofs-f150-fail mutant-proofs-fail \
+        mutant-proofs-repair mutant-proofs-lp-repair mutant-proofs-repair-fail \
+        mutant-proofs-repair-alive-fail mutant-proofs-lp-repair-fail
 mutant-proofs:
 	BUILD_DIR= bash tests/formal/run.sh
 
@@ -451,6 +454,12 @@ mutant-proofs-eco1: eco-sources
 
 mutant-proofs-f150: f150-sources
 	BUILD_DIR= bash tests/formal/run.sh --release 1.2
+
+mutant-proofs-repair: repair-sources
+	BUILD_DIR= bash tests/formal/run.sh --release 1.4
+
+mutant-proofs-lp-repair: lp-repair-sources
+	BUILD_DIR= bash tests/formal/run.sh --release 1.5
 
 # Release 1.2's proofs must fail with release 1.1's lane stages and drain
 mutant-proofs-f150-fail: f150-sources
@@ -465,4 +474,32 @@ mutant-proofs-fail:
 	if BUILD_DIR= bash tests/formal/run.sh --fault > build/formal-fault.log 2>&1; then \
 	  echo "mutant-proofs-fail: the proofs passed a visible mutant"; exit 1; fi
 	@echo "mutant-proofs-fail: the visible mutant gives a counterexample, as it must"
+
+# Release 1.4's runner must fail on the visible mutant of its peak tracker, which is release 1.1's
+mutant-proofs-repair-fail: repair-sources
+	if BUILD_DIR=build/formal-1.4-fault bash tests/formal/run.sh --release 1.4 --fault \
+	  > build/formal-1.4-fault.log 2>&1; then \
+	  echo "mutant-proofs-repair-fail: the proofs passed a visible mutant"; exit 1; fi
+	grep -E "^formal: peak_fault +FAIL" build/formal-1.4-fault.log
+	@echo "mutant-proofs-repair-fail: the visible mutant gives a counterexample, as it must"
+
+# Release 1.4's reset proof must fail without the registered received reset (release 1.1's figures)
+mutant-proofs-repair-alive-fail: repair-sources
+	if FORMAL_DEFINES="-D LANE_OUTPUT=9 -D LANE_DEPTH=6 -D DRAIN=11 -D CAPTURE_PICK" \
+	  BUILD_DIR=build/formal-1.4-alive-fail bash tests/formal/run.sh --release 1.4 \
+	  > build/formal-1.4-alive-fail.log 2>&1; then \
+	  echo "mutant-proofs-repair-alive-fail: release 1.4's proofs passed with release 1.1's crossing"; exit 1; fi
+	grep -E "^formal: reset_m97 +FAIL" build/formal-1.4-alive-fail.log
+	@echo "mutant-proofs-repair-alive-fail: the reset proof fails with release 1.1's crossing, as it must"
+
+# Release 1.5's proofs must fail with release 1.4's lane stages and drain and without the registered
+# received reset
+mutant-proofs-lp-repair-fail: lp-repair-sources
+	if FORMAL_DEFINES="-D LANE_OUTPUT=9 -D LANE_DEPTH=6 -D DRAIN=11 -D UNIT_GATES" \
+	  BUILD_DIR=build/formal-1.5-fail bash tests/formal/run.sh --release 1.5 \
+	  > build/formal-1.5-fail.log 2>&1; then \
+	  echo "mutant-proofs-lp-repair-fail: release 1.5's proofs passed with release 1.4's structure"; exit 1; fi
+	grep -E "^formal: (lane_pair|lane_valid) +FAIL" build/formal-1.5-fail.log
+	grep -E "^formal: reset_m97 +FAIL" build/formal-1.5-fail.log
+	@echo "mutant-proofs-lp-repair-fail: release 1.5's proofs fail with release 1.4's structure, as they must"
 include flow/repair.mk

@@ -1,5 +1,12 @@
 // Register side and crossing miter
 
+// Units behind clock gates of their own take the scan enable, which is 0 in use
+`ifdef UNIT_GATES
+  `define UNIT_SCAN(value) .scan_enable (value),
+`else
+  `define UNIT_SCAN(value)
+`endif
+
 module cdc_miter (
   input logic        clk_core,
   input logic        clk_cfg,
@@ -69,7 +76,7 @@ module cdc_miter (
       .response_data (copy``_response_data), .core_alive (copy``_core_alive)); \
     cdc_module copy ( \
       .clk_cfg (clk_cfg), .cfg_rst_n (cfg_rst_n), .rst_cfg_n (rst_cfg_n), .clk_core (clk_core), \
-      .core_rst_n (core_rst_n), .rst_core_n (rst_core_n), .scan_mode (1'b0), \
+      .core_rst_n (core_rst_n), .rst_core_n (rst_core_n), .scan_mode (1'b0), `UNIT_SCAN(1'b0) \
       .request_send (copy``_request_send), .request_read (copy``_request_read), \
       .request_addr (copy``_request_addr), .request_command (copy``_request_command), \
       .request_centre (copy``_request_centre), .request_tiles (copy``_request_tiles), \

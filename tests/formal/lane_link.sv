@@ -1,5 +1,12 @@
 // Lane valid link
 
+// Units behind clock gates of their own take the scan enable, which is 0 in use
+`ifdef UNIT_GATES
+  `define UNIT_SCAN(value) .scan_enable (value),
+`else
+  `define UNIT_SCAN(value)
+`endif
+
 module lane_link (
   input logic                   clk,
   input logic                   rst_n,
@@ -47,6 +54,7 @@ module lane_link (
     .LANES (2)
   ) u_sequencer (
     .clk                  (clk),
+    `UNIT_SCAN(scan_enable)
     .rst_n                (rst_n),
     .command_valid        (command_valid),
     .command_start        (command_start),
@@ -123,6 +131,7 @@ module lane_link (
 
     rcor_lane u_lane (
       .clk             (lane_clk),
+      `UNIT_SCAN(scan_enable)
       .rst_n           (rst_n),
       .in_valid        (lane_valid[i]),
       .in_mode         (lane_mode),

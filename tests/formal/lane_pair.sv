@@ -1,5 +1,12 @@
 // Lane pair check
 
+// Units behind clock gates of their own take the scan enable, which is 0 in use
+`ifdef UNIT_GATES
+  `define UNIT_SCAN(value) .scan_enable (value),
+`else
+  `define UNIT_SCAN(value)
+`endif
+
 module lane_pair (
   input logic        clk,
   input logic [1:0]  rst_n,
@@ -54,6 +61,7 @@ module lane_pair (
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
     rcor_lane u_lane (
       .clk             (clk),
+      `UNIT_SCAN(1'b0)
       .rst_n           (rst_n[copy]),
       .in_valid        (in_valid[copy]),
       .in_mode         (in_mode[copy]),

@@ -60,7 +60,14 @@ def main():
     parser.add_argument("--reset", required=True, help="net whose low level resets the checked flip-flops")
     parser.add_argument("--zero", action="append", default=[], help="register held at 0 by assumption")
     parser.add_argument("--zero-enable", required=True, help="new input that enables the assumptions")
+    parser.add_argument("--check-enable", help="new input that enables the reset-value checks")
+    parser.add_argument("--late", action="append", default=[],
+                        help="register checked while the second new input is high instead")
+    parser.add_argument("--late-enable", help="new input that enables the checks of the --late registers")
+    parser.add_argument("--skip", action="append", default=[], help="register left out of the checks")
     args = parser.parse_args()
+    if args.late and not (args.check_enable and args.late_enable):
+        sys.exit("reset_checks: --late needs --check-enable and --late-enable")
 
     design = json.load(open(args.netlist))
     module = design["modules"][args.top]
@@ -70,9 +77,23 @@ def main():
         sys.exit(f"reset_checks: {args.reset} is not one bit")
     reset_bit = reset_bit[0]
 
+    # Name the registers to leave out or to check longer by their bits, and stop on a name that
+    # matches no flip-flop below
+    def register_bits(name):
+        if name not in module["netnames"]:
+            sys.exit(f"reset_checks: no register {name}")
+        return module["netnames"][name]["bits"]
+
+    skip_bits = {name: register_bits(name) for name in args.skip}
+    late_bits = {name: register_bits(name) for name in args.late}
+    found = set()
+    enable_all = netlist.add_input(args.check_enable) if args.check_enable else "1"
+    enable_late = netlist.add_input(args.late_enable) if args.late_enable else "1"
+
     # Assert the reset value of every flip-flop that the reset clears
     checked = 0
     checked_bits = 0
+    skipped_bits = 0
     for name, cell in list(module["cells"].items()):
         kind = cell["type"]
         connections = cell["connections"]
@@ -95,9 +116,21 @@ def main():
             continue
         if any(not isinstance(b, str) for b in value):
             sys.exit(f"reset_checks: {name} has a reset value that is not constant")
-        netlist.add_check("assert", connections["Q"], value)
+        enable = enable_all
+        skip = [register for register, bits in skip_bits.items() if connections["Q"] == bits]
+        late = [register for register, bits in late_bits.items() if connections["Q"] == bits]
+        found.update(skip + late)
+        if skip:
+            skipped_bits += len(connections["Q"])
+            continue
+        if late:
+            enable = enable_late
+        netlist.add_check("assert", connections["Q"], value, enable)
         checked += 1
         checked_bits += len(connections["Q"])
+    missing = set(args.skip + args.late) - found
+    if missing:
+        sys.exit(f"reset_checks: {', '.join(sorted(missing))} not a flip-flop on {args.reset}")
 
     # Hold the named registers at 0 while the new input is high
     enable = netlist.add_input(args.zero_enable)
@@ -107,6 +140,7 @@ def main():
 
     json.dump(design, open(args.output, "w"))
     print(f"reset_checks: {checked} flip-flops ({checked_bits} bits) on {args.reset}, "
+          f"{len(args.late)} of them checked longer, {skipped_bits} bits left out, "
           f"{len(args.zero)} registers held at 0")
 
 

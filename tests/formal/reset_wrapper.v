@@ -66,6 +66,14 @@ module reset_wrapper (
     .scan_in     (scan_in),
     .scan_out    (scan_out),
 
+`ifdef ALIVE_Q
+    // Check the reset values up to the edge of step 7, and those of the core side's handshake,
+    // which the registered cfg_alive clears on the original's first edge out of reset, up to the
+    // edge of step 9 as well
+    .reset_window (step <= 4'd8),
+    .late_window  (step <= 4'd10),
+`endif
+
     // Hold the request toggle at 0 until the edge of step 7 has sampled it (cdc_quiet)
     .toggle_quiet (step <= 4'd6)
   );

@@ -1,5 +1,12 @@
 // Sequencer miter for mutant 3
 
+// Units behind clock gates of their own take the scan enable, which is 0 in use
+`ifdef UNIT_GATES
+  `define UNIT_SCAN(value) .scan_enable (value),
+`else
+  `define UNIT_SCAN(value)
+`endif
+
 module seq3_miter (
   input logic clk,
   input logic rst_n,
@@ -103,6 +110,7 @@ module seq3_miter (
 
   rcor_sequencer original (
     .clk (clk),
+    `UNIT_SCAN(1'b0)
     .rst_n (rst_n),
     .command_valid (command_valid),
     .command_start (command_start),
@@ -169,6 +177,7 @@ module seq3_miter (
 
   rcor_sequencer_mutant mutant (
     .clk (clk),
+    `UNIT_SCAN(1'b0)
     .rst_n (rst_n),
     .command_valid (command_valid),
     .command_start (command_start),
@@ -251,6 +260,12 @@ module seq3_miter (
   `define SAME_CLEAR `SAME(clear_q)
 `else
   `define SAME_CLEAR 1'b1
+`endif
+`ifdef UNIT_GATES
+  `define SAME_SLOTS (`SAME(write_slot_q) && `SAME(write_slot_valid) && `SAME(write_slot_tile) && \
+                      `SAME(write_slot_bank) && `SAME(write_slot_word))
+`else
+  `define SAME_SLOTS 1'b1
 `endif
 
   localparam logic [2:0] PhaseIdle = 3'd0;
@@ -345,7 +360,7 @@ module seq3_miter (
                           `SAME(peak_busy_q) && `SAME(peak_start_q) && `SAME(centre_q) &&
                           `SAME(pending_valid_q) && `SAME(pending_centre_q) &&
                           `SAME(override_valid_q) && `SAME(override_centre_q) &&
-                          `SAME(framing_events_q) && `SAME_CLEAR && `SAME(pair_saturated_q) &&
+                          `SAME(framing_events_q) && `SAME_CLEAR && `SAME_SLOTS && `SAME(pair_saturated_q) &&
                           `SAME(window_valid_q) && `SAME(window_done_q) && `SAME(window_data_q);
 
   // Inputs as the other blocks give them
