@@ -242,3 +242,21 @@ $(BUILD_DIR)/skew_final.odb: $(BUILD_DIR)/recover.odb $(call stamp,skew_final)
 lp-repair-bank-power:
 	python3 scripts/lp/bank_power.py $(SIGNOFF_OUT)/rcor_f150_lp_repair --ceiling-mw 88.0 --work $(R15_DIR)/bank_power \
 	  --threads $(F150_THREADS)
+
+# Release 1.5's survivors 15 (lane 1's clock gate open on every edge) and 110 (stage1_q of the
+# received register reset without reset) proved invisible at the ports, two proofs at a time in
+# about 5 minutes, and the same miters on forms that the ports can see, on which the runner must
+# fail (tests/formal/repair)
+.PHONY: mutant-proofs-lp-repair-survivors mutant-proofs-lp-repair-survivors-fail
+mutant-proofs-lp-repair-survivors: lp-repair-sources
+	BUILD_DIR= bash tests/formal/repair/run.sh
+
+mutant-proofs-lp-repair-survivors-fail: lp-repair-sources
+	@mkdir -p build
+	if BUILD_DIR= bash tests/formal/repair/run.sh --fault > build/formal-repair-fault.log 2>&1; then \
+	  echo "mutant-proofs-lp-repair-survivors-fail: the proofs passed the visible forms"; exit 1; fi
+	grep -E "^formal-repair: stage2_gates +FAIL, counterexample" build/formal-repair-fault.log
+	grep -E "^formal-repair: cfg_alive_any_ratio +FAIL, counterexample" build/formal-repair-fault.log
+	grep -E "^formal-repair: lane_enable_step_input +FAIL, counterexample" build/formal-repair-fault.log
+	grep -E "^formal-repair: lane_enable_outputs +FAIL, counterexample" build/formal-repair-fault.log
+	@echo "mutant-proofs-lp-repair-survivors-fail: every visible form gives a counterexample, as it must"
