@@ -95,7 +95,7 @@ def mutate(rtl, out, name):
 # same RTL lines differently (its mutants/mutants.csv): its 106 and 109 are changes 107 and 110, and
 # changes 23 and 30 are caught there. Release 1.4's draw keeps release 1.1's seven under their
 # numbers. Release 1.5's keeps 3 and 97, numbers changes 107 and 110 as its 105 and 109, and
-# catches 23, 30 and 99. The fault is a change that the ports can see.
+# does not draw changes 23, 30 and 99. The fault is a change that the ports can see.
 RELEASES = {
     "1.0": ["3", "23", "30", "97", "99", "107", "110", "fault"],
     "1.1": ["3", "23", "30", "97", "99", "107", "110", "fault"],
