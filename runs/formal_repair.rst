@@ -7,8 +7,10 @@ lines of each run are in ``runs/formal/repair_1.5.txt``, copied from the
 runner's log.
 
 Runs G01 and G02 are of commit 04d618c, one after the other through their make
-targets in the working tree, on the release 1.5 RTL that ``make
-lp-repair-sources`` had laid out for run Q3. The tree had uncommitted edits of
+targets in the working tree, on the release 1.5 RTL in
+``build/lp_repair/src/rtl``, which the sign-off's mutant check of run Q3 also
+read (``make lp-repair-sources`` found it up to date and did not lay it out
+again). The tree had uncommitted edits of
 ``tests/formal/README.rst``, ``tests/formal/mutate.py`` and run records, none
 of which the runner reads. Neither run was made in a clean clone.
 
