@@ -12,7 +12,8 @@ targets in the working tree, on the release 1.5 RTL in
 read (``make lp-repair-sources`` found it up to date and did not lay it out
 again). The tree had uncommitted edits of
 ``tests/formal/README.rst``, ``tests/formal/mutate.py`` and run records, none
-of which the runner reads. Neither run was made in a clean clone.
+of which the runner reads. Runs G03 and G04 repeat them in a clean clone of
+commit 162dbe9.
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +40,24 @@ of which the runner reads. Neither run was made in a clean clone.
        ``lane_enable_outputs`` (step 15, from reset); the other 7 lane checks
        pass. The target passed.
      - 41 s
+   * - G03
+     - ``make mutant-proofs-lp-repair-survivors``
+     - ``build/formal-repair`` of a clean clone of 162dbe9
+     - 14
+     - PASS, every proof
+     - 250 s with the layout of the sources (runner 248 s, longest
+       ``crossbar_write``, 180 s)
+   * - G04
+     - ``make mutant-proofs-lp-repair-survivors-fail``
+     - ``build/formal-repair-fault`` of the same clone
+     - 13
+     - as G02, with the same 6 counterexamples (``stage2_gates`` at step 16,
+       ``cfg_alive_any_ratio`` at step 20); the target passed
+     - 40 s
+
+In G03 the clone had no build folder, so ``make lp-repair-sources`` laid out
+release 1.5's sources from the committed patches first. Its RTL is equal to
+that of ``build/lp_repair/src/rtl`` in the working tree (``diff -r``).
 
 From G01::
 
@@ -76,5 +95,5 @@ Development runs, in ``build/formal-repair/proto`` and not kept:
   (exit 16), from a line prefix that named two tasks, which SymbiYosys does
   not read; the setup now names a task group.
 
-Not checked: a run in a clean clone, and lane 1's miter with the latch model
-of the gates (``tests/formal/lp`` leaves that model undecided on one lane).
+Not checked: lane 1's miter with the latch model of the gates
+(``tests/formal/lp`` leaves that model undecided on one lane).
