@@ -162,11 +162,17 @@ Known limits and open items of releases 1.4 and 1.5
 * Neither release has a release run: ``make signoff`` now builds all six releases, and
   ``make signoff-repair`` builds releases 1.4 and 1.5 with the databases that their frozen tables
   read, but neither has been run from a clean checkout. ``--release`` was not run on either.
-* Mutants 3, 23, 30, 97, 99, 107 and 110 survive release 1.4's draw and 3, 15, 97, 105, 109 and
-  110 release 1.5's; no mutant proof has been run on their RTL. Release 1.5's 110 leaves
-  ``u_cdc.u_cfg_alive.stage1_q`` without its reset; with the received reset registered once more
-  it only moves the end of a register reset as the core side sees it by one clk_core edge, which
-  is reasoning, not a test.
+* Mutants 3, 23, 30, 97, 99, 107 and 110 survive release 1.4's draw (release 1.1's seven) and 3,
+  15, 97, 105, 109 and 110 release 1.5's (105 and 109 are release 1.2's 106 and 109).
+  ``make mutant-proofs-repair`` and ``make mutant-proofs-lp-repair`` prove release 1.4's seven and
+  release 1.5's 3, 97, 105 and 109 invisible at the ports, block by block on each release's own
+  RTL (runs F06 and F07, Mutant proof runs). ``make mutant-proofs-lp-repair-survivors`` proves
+  release 1.5's own two (runs G01 and G03, Release 1.5 survivor proof runs): mutant 15 opens lane
+  1's clock gate on every edge, and mutant 110 leaves ``u_cdc.u_cfg_alive.stage1_q`` without its
+  reset, which ends a register reset one clk_core edge early on the core side. Mutant 110 would
+  show if a clk_core period held four clk_cfg edges, which the interface's clock ratio forbids,
+  and its proof fails without that assumption. As for the earlier releases, the joining of the
+  block proofs at the ports is argued, not checked by a tool.
 * In a zero-delay simulation the registered received reset always lets an answer through on the
   first clk_cfg edge after ``rst_core_n`` falls; the second edge, which the design plan allows
   for a fall in the first edge's setup window, cannot be simulated, and the patched bench does

@@ -111,12 +111,6 @@ Open:
   the bank power of 1.5) passing, and `make signoff`, which now rebuilds all six
   releases, has not been run from a clean checkout since. Their views carry
   the development runs' verdicts.
-- Mutants 3, 23, 30, 97, 99, 107 and 110 survive release 1.4's draw, and 3,
-  15, 97, 105, 109 and 110 release 1.5's, among them 110, which leaves
-  `u_cdc.u_cfg_alive.stage1_q` without its reset. They were not compared
-  change by change with the survivors of releases 1.1 and 1.3, no mutant proof
-  has been run on the RTL of releases 1.4 and 1.5, and no test was added for
-  them.
 - Release 1.3 meets its setup goal by 3.5 ps (+0.0875 ns against +0.084 ns),
   on lane 0's butterfly sum.
 - Release 1.2's setup margin is +0.109 ns, on one crossbar-to-peak path whose
@@ -128,13 +122,19 @@ Open:
   (release 1.1 has a delay cell there: +0.025 ns), and +0.037 ns in the
   grade, from port `meas_data[31]`.
 - Mutants 3, 23, 30, 97, 99, 107 and 110 survive the sign-off command's draw
-  for releases 1.0 and 1.1, and 3, 97, 99, 106 and 109 for 1.2 (the same
-  changes but 23 and 30, which it catches). The mutant proofs show each
-  invisible at the ports, block by block on each release's own RTL
-  ([Mutant proof runs](runs/formal.rst)); the joining of the block proofs at
-  the ports is argued ([Mutant equivalence proofs](tests/formal/README.rst)),
-  not checked by a tool, the proofs assume `scan_mode` and `scan_enable` at 0,
-  and they run outside CI.
+  for releases 1.0, 1.1 and 1.4, 3, 97, 99, 106 and 109 for 1.2 (the same
+  changes but 23 and 30, which it catches), and 3, 15, 97, 105, 109 and 110
+  for 1.5 (105 and 109 are changes 107 and 110 again). The mutant proofs show
+  each invisible at the ports, block by block on each release's own RTL
+  ([Mutant proof runs](runs/formal.rst), runs F01 to F03, F06 and F07 for the
+  shared changes, and [Release 1.5 survivor proof runs](runs/formal_repair.rst),
+  G01 and G03, for 1.5's mutants 15 and 110). Mutant 110 of release 1.5 ends
+  a register reset one clk_core edge early on the core side, and its proof
+  needs the interface's clock ratio (it fails without it). The joining of the
+  block proofs at the ports is argued
+  ([Mutant equivalence proofs](tests/formal/README.rst)), not checked by a
+  tool, the proofs assume `scan_mode` and `scan_enable` at 0, and they run
+  outside CI.
 - S11 is not one uninterrupted clean build of one commit: it continued in the
   same clone across two repair-stage fixes ([Release 1.1 ECO runs](runs/eco1.rst)).
   S12 is, and it rebuilt S11's two databases byte for byte.
@@ -162,7 +162,8 @@ tool, which the project needs. Only its verdict `SIGNOFF PASS` is signed off.
 | `make lp-flow`, `make lp-handoff`, `make lp-bench`, `make lp-unit-test`, `make lp-proofs` | release 1.3 from its sources to GDS at 6 threads; its hand-off views; its bench (release 1.2's); the unit benches of its changed units beside their release 1.2 forms; the equivalence proofs of those units with their failing demonstrations (about 90 s) |
 | `make eco-flow`, `make eco-handoff`, `make eco-bench` | the release 1.1 ECO from release 1.0's final database to GDS; its hand-off views; `signoff run signoff/rcor_eco1.toml --only lock,design,bench` on the patched sources |
 | `make f150-flow`, `make f150-handoff`, `make f150-bench`, `make f150-unit-test`, `make f150-tied-gates`, `make f150-tied-gates-fail` | the 150 MHz grade from its sources to GDS at 6 threads; its hand-off views; its bench (`signoff run signoff/rcor_f150.toml --only lock,design,bench`); its unit benches; the check for gates with tied inputs on the grade's netlist, and on release 1.0's, where it must fail |
-| `make mutant-proofs`, `make mutant-proofs-eco1`, `make mutant-proofs-f150` | the equivalence proofs of the surviving mutants on the RTL of release 1.0, 1.1 or 1.2 (`tests/formal`, about 6 minutes each, outside CI); `make mutant-proofs-fail` and `make mutant-proofs-f150-fail` must end in failure |
+| `make mutant-proofs`, `make mutant-proofs-eco1`, `make mutant-proofs-f150`, `make mutant-proofs-repair`, `make mutant-proofs-lp-repair` | the equivalence proofs of the surviving mutants on the RTL of release 1.0, 1.1, 1.2, 1.4 or 1.5 (`tests/formal`, about 6 to 9 minutes each, outside CI); `make mutant-proofs-fail`, `make mutant-proofs-f150-fail`, `make mutant-proofs-repair-fail`, `make mutant-proofs-repair-alive-fail` and `make mutant-proofs-lp-repair-fail` must end in failure |
+| `make mutant-proofs-lp-repair-survivors`, `make mutant-proofs-lp-repair-survivors-fail` | the proofs of release 1.5's own survivors 15 and 110 (`tests/formal/repair`, about 5 minutes, outside CI); the second must show counterexamples on their visible forms |
 
 `make ci` runs the model tests, the unit benches of the lane, crossing and
 peak tracker, the pass-latency probe, `signoff run --only
