@@ -540,10 +540,12 @@ project remain open:
        and did not run the stage. It converged in a trial on run T01's
        routed database (Cavite-RCOR, What is closed and what is open), and
        nothing that it writes is part of the signed-off block.
-   * - Surviving mutants 3, 23 and 30 over all modules, and 97, 99, 107 and
-       110 in control logic (S10)
-     - Judged invisible at the ports by reasoning about the RTL, not by a
-       proof (Top-level testbench, Survivors).
+   * - Surviving mutants of the sign-off's draw (release 1.0: 3, 23 and 30
+       over all modules, and 97, 99, 107 and 110 in control logic)
+     - Each release's survivors are proved invisible at the ports block by
+       block on its own RTL (Mutant proof runs, and Release 1.5 survivor
+       proof runs). The joining of the block proofs at the ports is argued,
+       not checked by a tool (Top-level testbench, Survivors).
    * - Hold at the fast corner (S10)
      - +0.006 ns in both modes, from port ``meas_data[0]`` to
        ``u_formatter/write_data[0]``. It is positive but thin, and because
