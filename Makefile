@@ -283,21 +283,26 @@ clean-flow:
 SIGNOFF_OUT := build/signoff
 .PHONY: ci model-test unit-test function early fourstate latency
 
-# Every check runs, even after one has failed, and the last line counts them. The checks that
-# build release 1.0's layout (build/flow) run in a lane of their own beside the rest, which read
-# only the release sources and their own folders; a check that leaves no result counts as failed.
-CI_CHECKS := model-test unit-test latency function eco-bench f150-bench f150-unit-test lp-bench lp-unit-test lp-proofs \
-  repair-bench lp-repair-bench repair-unit-test
+# Every check runs, even after one has failed, and the last line counts them. Three lanes run side
+# by side: the checks that build release 1.0's placed layout (build/flow), the unit benches, and the
+# rest. The release sources that several lanes read are laid out first, so that no two lanes write
+# them at once. A check that leaves no result counts as failed.
+CI_SOURCES := eco-sources f150-sources lp-sources repair-sources lp-repair-sources
 CI_FLOW_CHECKS := flow-place check-floorplan-fail early fourstate
+CI_UNIT_CHECKS := unit-test f150-unit-test lp-unit-test repair-unit-test
+CI_CHECKS := model-test latency function eco-bench f150-bench lp-bench lp-proofs repair-bench lp-repair-bench
 ci:
-	@mkdir -p build; rm -f build/ci-checks.txt build/ci-flow.txt; \
+	@mkdir -p build; rm -f build/ci-checks.txt build/ci-flow.txt build/ci-units.txt; \
+	$(if $(CI_SOURCES),$(MAKE) --no-print-directory $(CI_SOURCES) || echo "ci: the release sources could not all be laid out";) \
 	MAKE="$(MAKE)" bash scripts/ci_lane.sh flow $(CI_FLOW_CHECKS) > build/ci-flow.log 2>&1 & flow=$$!; \
+	MAKE="$(MAKE)" bash scripts/ci_lane.sh units $(CI_UNIT_CHECKS) > build/ci-units.log 2>&1 & units=$$!; \
 	MAKE="$(MAKE)" bash scripts/ci_lane.sh checks $(CI_CHECKS); \
-	wait $$flow; \
+	wait $$flow; wait $$units; \
+	echo "ci: the unit lane's log follows"; cat build/ci-units.log; \
 	echo "ci: the flow lane's log follows"; cat build/ci-flow.log; \
 	passed=0; failed=0; failures=""; \
-	for check in $(CI_CHECKS) $(CI_FLOW_CHECKS); do \
-	  if cat build/ci-checks.txt build/ci-flow.txt 2>/dev/null | grep -qx "passed $$check"; then \
+	for check in $(CI_CHECKS) $(CI_UNIT_CHECKS) $(CI_FLOW_CHECKS); do \
+	  if cat build/ci-checks.txt build/ci-units.txt build/ci-flow.txt 2>/dev/null | grep -qx "passed $$check"; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); failures="$$failures $$check"; \
