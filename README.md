@@ -184,7 +184,11 @@ another make job, and in 19 minutes 0 seconds for commit dd7c579, beside the
 release build S13; for commit ec3407a, with the three checks of releases 1.4
 and 1.5 added, it ended with `17 passed, 0 failed` in 27 minutes 44 seconds,
 beside two sign-off runs and a flow, and for commit b5c4cba in 25 minutes 58
-seconds, alone on the machine. The checks run one after another.
+seconds, alone on the machine, with the checks one after another. The checks
+now run in three lanes side by side (the flow through placement, the unit
+benches, and the rest), and for commit 768e06d `.ci/run` ended with
+`17 passed, 0 failed` in 16 minutes 37 seconds, beside a layout flow and two
+sign-off runs; each check prints its own time.
 
 Records: `runs/` (run table and records, [Run history](runs/history.rst),
 `runs/signoff.csv`, S12's check lines in `runs/s12/`, S13's in `runs/s13/` and those of runs R5 and Q3 in `runs/repair/`, mutant proof verdicts in
