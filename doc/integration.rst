@@ -50,7 +50,8 @@ resets). Release 1.4 is the 133 MHz block with release 1.1's function, release 1
 grade at lower power with release 1.3's. Each is a new layout on the same die with the same pins
 in the same places and order as the release it replaces, with its views in ``handoff/1.4`` and
 ``handoff/1.5``. Both are commit ec3407a. The sign-off command passed them in the development runs
-R5 and Q3, and neither has a release run yet: release 1.4 with setup +0.337 ns, fast hold +0.032 ns and 68.1 mW on the
+R5 and Q3, and with the release bars over release 1.4's clean rebuild (V14) and over Q3's
+database (V15): release 1.4 with setup +0.337 ns, fast hold +0.032 ns and 68.1 mW on the
 workload, release 1.5 with +0.152 ns, +0.043 ns and 82.3 mW by the sign-off (98.16 mW with the
 banks' enables as one net, so release 1.5 misses the grade's ceiling as release 1.3 does).
 Releases 1.0 to 1.3 keep the three faults as known limits (Cavite-RCOR release notes, Known

@@ -67,8 +67,11 @@ Releases 1.4 and 1.5 repair three faults at the ports that releases 1.0 to 1.3 h
 limits of releases 1.0 to 1.3), and change nothing else that a user sees. Release 1.4 is the
 133 MHz block with release 1.1's function, a drop-in replacement of release 1.1, and release 1.5
 the 150 MHz grade at lower power with release 1.3's function, a drop-in replacement of releases
-1.2 and 1.3. Both are commit ec3407a. Neither has a release run yet: their figures are those of the
-development runs R5 (release 1.4) and Q3 (release 1.5), each signed off with ``--record``.
+1.2 and 1.3. Both are commit ec3407a. Their figures are those of the development runs R5 (release
+1.4) and Q3 (release 1.5), each signed off with ``--record``. Release 1.4 was rebuilt byte for
+byte from a clean checkout (run S14) and passed the release bars over that database (run V14).
+Release 1.5 passed the release bars over Q3's database (run V15) but has no rebuild from a clean
+checkout, and it is not signed off, since it misses the power ceiling (below).
 
 What changes at the ports:
 
@@ -159,9 +162,12 @@ Known limits and open items of releases 1.4 and 1.5
   enables as the one net that they are it draws 98.16 mW, 10.16 mW over the 88.0 mW ceiling, so it
   is not signed off on that figure (``signoff/pending``, row ``lp-repair-bank-power``). The repairs
   change neither the bank enables nor their wiring, so this is release 1.3's miss again.
-* Neither release has a release run: ``make signoff`` now builds all six releases, and
-  ``make signoff-repair`` builds releases 1.4 and 1.5 with the databases that their frozen tables
-  read, but neither has been run from a clean checkout. ``--release`` was not run on either.
+* ``make signoff``, which builds all six releases, has not run to its end from a clean checkout.
+  Run S14 of commit 5a18685 rebuilt releases 1.0 to 1.4 byte for byte, release 1.4's database as
+  R5's, and was stopped during release 1.5's flow, before its sign-off step. ``signoff run
+  --release`` passed over S14's database of release 1.4 (run V14, 33 checks passed) and over Q3's
+  database of release 1.5 (run V15, 33 passed), with the figures of R5 and Q3 (Runs of releases
+  1.4 and 1.5, S14, V14 and V15). Release 1.5 has no rebuild from a clean checkout.
 * Mutants 3, 23, 30, 97, 99, 107 and 110 survive release 1.4's draw (release 1.1's seven) and 3,
   15, 97, 105, 109 and 110 release 1.5's (105 and 109 are release 1.2's 106 and 109).
   ``make mutant-proofs-repair`` and ``make mutant-proofs-lp-repair`` prove release 1.4's seven and

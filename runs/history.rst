@@ -21,6 +21,11 @@ again in an empty build folder, for the frozen tables of the new releases and fo
 power with the banks' enables as one net, and each came out byte for byte as S13's (Runs of
 releases 1.4 and 1.5).
 
+S14, a clean ``make signoff`` of commit 5a18685, rebuilt releases 1.0 to 1.3 byte for byte again,
+and release 1.4 as its development run R5; it was stopped during release 1.5's flow, and the
+release bars passed over its database of release 1.4 (V14) and over Q3's of release 1.5 (V15)
+(Runs of releases 1.4 and 1.5, S14, V14 and V15).
+
 S11 is not one uninterrupted clean build of one commit: it continued in the
 same clone across two repair-stage fixes (Release 1.1 ECO runs). S12 and S13
 are.

@@ -152,3 +152,26 @@ one net, over the 88.0 mW ceiling; ``signoff/pending`` lists it.
 The frozen references were built beside R5 and Q3: release 1.0's database came out byte for
 byte as S13's (SHA-256 887c48e9...), and release 1.2's too (c60563f5...). Release 1.3 was rebuilt
 for its power run, also byte for byte (55ea76e7...).
+
+S14, V14 and V15: the clean rebuild and the release bars
+--------------------------------------------------------
+
+Run S14 is ``make signoff`` of commit 5a18685 in a clean clone with an empty build folder and an
+empty HOME. Its three chains rebuilt release 1.0 (routed database SHA-256 887c48e9...), the release
+1.1 ECO (fad75631...), the 150 MHz grade (c60563f5...), release 1.3 (55ea76e7...) and release 1.4
+(a7e34fa6...), each byte for byte as S13 or R5 had built it, and release 1.4's hand-off LEF,
+Liberty and SDC views came out equal to ``handoff/1.4``. S14 was stopped during release 1.5's flow, so its sign-off step and
+the project's scripts did not run; the release bars were run on its database of release 1.4 by
+hand instead.
+
+Run V14 is ``signoff run signoff/rcor_repair.toml --release`` over S14's database of release 1.4
+(``runs/repair/release_v14.txt``). It ended with ``SIGNOFF PASS rcor_repair: 33 passed; not
+applicable: levels`` after 1,503 s, with its figures equal to R5's (setup +0.33665 ns, hold
++0.031976 ns, 68.118 mW), its record check 16 of 16 against ``runs/signoff.csv`` and its rebuilt
+check 6 of 6. Run V15 is the same for release 1.5, at commit 768e06d over run Q3's database, which
+was built at commit ec3407a (``runs/repair/release_v15.txt``): ``SIGNOFF PASS rcor_f150_lp_repair:
+33 passed; not applicable: levels`` after 1,919 s, figures equal to Q3's (setup +0.15181 ns, hold
++0.043088 ns, 82.277 mW), record 16 of 16 and rebuilt 6 of 6. V15 does not change release 1.5's
+state: the project's bank power figure (98.16 mW) is still over the 88.0 mW ceiling
+(``signoff/pending``, row ``lp-repair-bank-power``). The project's scripts were not run again on
+S14's database of release 1.4, which is byte for byte the one on which they passed in R5.

@@ -17,10 +17,12 @@ repairs (run Q3), drawn from its GDS by `scripts/layout_png.py`; release 1.4's
 (run R5) is `runs/layout_repair.png`, release 1.3's `runs/layout_lp.png`,
 release 1.2's `runs/layout_f150.png` and release 1.1's `runs/layout.png`.
 
-**Signed off: releases 1.0, 1.1 and 1.2, each by its release run. Release 1.4
-passed sign-off in its development run R5; its release run is still open.
+**Signed off: releases 1.0, 1.1 and 1.2, each by its release run, and release
+1.4 by the release bars (run V14, `SIGNOFF PASS`) over its rebuild from a
+clean checkout (S14), byte for byte the database of its development run R5.
 Releases 1.3 and 1.5 are not signed off:** the sign-off command passes them
-(release 1.5 in its development run Q3), but each misses the grade's power
+(release 1.5 in its development run Q3, and with the release bars over that
+database in run V15), but each misses the grade's power
 ceiling of 88.0 mW on the project's own figure, which counts each SRAM port's
 two enables as the one net that they are (98.42 mW and 98.16 mW). Each
 release is named by its commit; the repository keeps no tags. The figures of
@@ -28,8 +30,8 @@ releases 1.4 and 1.5 come from runs R5 and Q3 of commit ec3407a.
 
 | Release | Commit | Release run | Configuration | Change |
 |---|---|---|---|---|
-| 1.5 | ec3407a | none yet (development run Q3) | `signoff/rcor_f150_lp_repair.toml` | release 1.3 with three repairs at the ports (the framing flag and FRAME_COUNT on the edge that disarms the core, a window read served while a finished pair waits for the result register, and the received resets registered once more in the crossing); a new layout on release 1.3's die and pins |
-| 1.4 | ec3407a | none yet (development run R5) | `signoff/rcor_repair.toml` | release 1.1 with the same three repairs; a new layout on release 1.1's die and pins |
+| 1.5 | ec3407a | none (development run Q3; release bars V15 over its database) | `signoff/rcor_f150_lp_repair.toml` | release 1.3 with three repairs at the ports (the framing flag and FRAME_COUNT on the edge that disarms the core, a window read served while a finished pair waits for the result register, and the received resets registered once more in the crossing); a new layout on release 1.3's die and pins |
+| 1.4 | ec3407a, rebuilt byte for byte at 5a18685 | S14 and V14 (development run R5) | `signoff/rcor_repair.toml` | release 1.1 with the same three repairs; a new layout on release 1.1's die and pins |
 | 1.3 | dd7c579 | S13 | `signoff/rcor_f150_lp.toml` | the 150 MHz grade at 82.5 mW on the workload by the sign-off's figure (98.42 mW counting the banks' enables as one net), with release 1.2's function, ports, cycles, die and pins: register groups behind clock gates of their own, and a clock tree power recovery on the built tree |
 | 1.2 | 7dbf281 | S12 | `signoff/rcor_f150.toml` | a 150 MHz grade of release 1.1's function on the same die and pins, built anew from synthesis |
 | 1.1 | df00da7 | S11 | `signoff/rcor_eco1.toml` | a CLEAR restarts SAT_COUNT, FRAME_COUNT, PAIRS and the sticky flags from the events of its own core cycle; an ECO on 1.0's routed database |
@@ -50,7 +52,9 @@ releases 1.0, 1.1 and 1.2 byte for byte as S12 had (S12 had rebuilt S11's,
 and S11 S10's release 1.0), and release 1.3 byte for byte as its development
 run C3; the builds of releases 1.0, 1.2 and 1.3 made beside runs R5 and Q3
 (the frozen references of releases 1.4 and 1.5, and release 1.3's power run)
-gave the same databases again. Each column's figures are those of the runs
+gave the same databases again, and so did S14 ([Runs of releases 1.4 and
+1.5](runs/repair.rst), S14, V14 and V15), with release 1.4's as R5's. Each
+column's figures are those of the runs
 it names (S13: Cavite-RCOR release notes, Release 1.3, Sign-off; releases 1.4
 and 1.5: [Runs of releases 1.4 and 1.5](runs/repair.rst); earlier runs:
 [Run history](runs/history.rst) and [Runs of release 1.3](runs/lp.rst)).
@@ -106,10 +110,13 @@ Open:
   not signed off on it; `signoff/pending` lists both (rows `lp-bank-power` and
   `lp-repair-bank-power`). Every release's sign-off power reads about 15.9 mW
   low for the same reason (the design note, Power groups and power per MHz).
-- Releases 1.4 and 1.5 have no release run yet: they passed sign-off in their
-  development runs R5 and Q3 of commit ec3407a with every project script (but
-  the bank power of 1.5) passing, and `make signoff`, which now rebuilds all six
-  releases, has not been run from a clean checkout since. Their views carry
+- `make signoff`, which rebuilds all six releases, has not run to its end
+  from a clean checkout: S14 (commit 5a18685) rebuilt releases 1.0 to 1.4 byte
+  for byte as earlier runs had and was stopped during release 1.5's flow,
+  before its sign-off step. Release 1.4's release bars were run by hand over
+  S14's database (V14) and release 1.5's over its development database (V15),
+  and both passed; release 1.5 has no rebuild from a clean checkout, and the
+  project's scripts of both releases ran only in R5 and Q3. Their views carry
   the development runs' verdicts.
 - Release 1.3 meets its setup goal by 3.5 ps (+0.0875 ns against +0.084 ns),
   on lane 0's butterfly sum.
