@@ -160,9 +160,9 @@ Run S14 is ``make signoff`` of commit 5a18685 in a clean clone with an empty bui
 empty HOME. Its three chains rebuilt release 1.0 (routed database SHA-256 887c48e9...), the release
 1.1 ECO (fad75631...), the 150 MHz grade (c60563f5...), release 1.3 (55ea76e7...) and release 1.4
 (a7e34fa6...), each byte for byte as S13 or R5 had built it, and release 1.4's hand-off LEF,
-Liberty and SDC views came out equal to ``handoff/1.4``. S14 was stopped during release 1.5's flow, so its sign-off step and
-the project's scripts did not run; the release bars were run on its database of release 1.4 by
-hand instead.
+Liberty and SDC views came out equal to ``handoff/1.4``. S14 was stopped after 3 hours 1 minute, in release 1.5's synthesis, since that flow (about two and
+a half hours at that load) could not end in the time left, so its sign-off step and the project's
+scripts did not run; the release bars were run on its database of release 1.4 by hand instead.
 
 Run V14 is ``signoff run signoff/rcor_repair.toml --release`` over S14's database of release 1.4
 (``runs/repair/release_v14.txt``). It ended with ``SIGNOFF PASS rcor_repair: 33 passed; not
