@@ -78,7 +78,10 @@ Earlier runs of the same day, in development folders, and not kept:
 Releases 1.4 and 1.5
 --------------------
 
-Runs F06 to F11 are of commit b6a5d40 in the development folder, with the
+Runs F12 and F13 are of commit 0ac6412 in a clean clone with an empty build
+folder and an empty HOME, one target after the other, beside one layout flow;
+each target laid out its release's sources itself. Runs F06 to F11 are of
+commit b6a5d40 in the development folder, with the
 release sources that ``make repair-sources`` and ``make lp-repair-sources``
 had laid out there (the make targets found them up to date), one target
 after the other and two proofs at a time. The machine ran other long jobs
@@ -142,6 +145,20 @@ than those of F01 to F05 for the same proofs.
      - PASS, every proof, as in F02
      - 514 s (longest ``peak_m107``, 256 s)
      - ``runs/formal/release_1.1_rerun.txt``
+   * - F12
+     - ``make mutant-proofs-repair``
+     - 1.4, laid out by the target in a clean clone of commit 0ac6412
+     - 18
+     - PASS, every proof, as in F06
+     - 543 s (longest ``peak_m107``, 281 s)
+     - ``runs/formal/release_1.4_clean.txt``
+   * - F13
+     - ``make mutant-proofs-lp-repair``
+     - 1.5, laid out by the target in the same clone
+     - 14
+     - PASS, every proof, as in F07
+     - 358 s (longest ``crossbar_write``, 185 s)
+     - ``runs/formal/release_1.5_clean.txt``
 
 The proofs of release 1.4 passed on the repaired crossing as they stood,
 except ``reset_m97``. The first run of release 1.4 (development folder,
