@@ -133,8 +133,8 @@ Open:
   changes but 23 and 30, which it catches), and 3, 15, 97, 105, 109 and 110
   for 1.5 (105 and 109 are changes 107 and 110 again). The mutant proofs show
   each invisible at the ports, block by block on each release's own RTL
-  ([Mutant proof runs](runs/formal.rst), runs F01 to F03, F06 and F07 for the
-  shared changes, and [Release 1.5 survivor proof runs](runs/formal_repair.rst),
+  ([Mutant proof runs](runs/formal.rst), runs F01 to F03, F06 and F07, and F12
+  and F13 in a clean clone, for the shared changes, and [Release 1.5 survivor proof runs](runs/formal_repair.rst),
   G01 and G03, for 1.5's mutants 15 and 110). Mutant 110 of release 1.5 ends
   a register reset one clk_core edge early on the core side, and its proof
   needs the interface's clock ratio (it fails without it). The joining of the
