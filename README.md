@@ -61,7 +61,7 @@ and 1.5: [Runs of releases 1.4 and 1.5](runs/repair.rst); earlier runs:
 
 ## Targets and results
 
-| Target | Limit | 1.0 (S10 to S13) | 1.1 (S11 to S13) | 1.2, 150 MHz grade (S12, S13) | 1.3, 150 MHz at lower power (C3, S13) | 1.4 (R5) | 1.5, 150 MHz at lower power with the repairs (Q3) |
+| Target | Limit | 1.0 (S10 to S13) | 1.1 (S11 to S13) | 1.2, 150 MHz grade (S12, S13) | 1.3, 150 MHz at lower power (C3, S13) | 1.4 (R5, V14) | 1.5, 150 MHz at lower power with the repairs (Q3, V15) |
 |---|---|---|---|---|---|---|---|
 | clk_core setup, slow corner, 5% OCV, 0.23 ns uncertainty | 7.518 ns (6.666 ns for the grade) | +0.328 ns (a lane's byte product, `g_lane[0].u_lane/twiddle_re_q[11]` to `half_rr_high_q[18]`) | +0.327 ns (the same lane path as 1.0) | +0.109 ns (`u_crossbar_east/g_bank[0].data_route_q[2]` to `u_peak/capture_data_q[0]`) | +0.087 ns, goal +0.084 ns (lane 0's `in_halve_q` through the butterfly sum to `sum_re_q[15]`) | +0.337 ns (`u_peak/capture_neighbour_q` to `u_peak/g_slot[0].real_cross_q[15]`) | +0.152 ns, goal +0.084 ns (port `meas_valid` to `u_formatter/write_word[4]`) |
 | Hold, every corner and mode | 0 ns | +0.006 ns fast (port `meas_data[0]`), +0.029 ns typical, +0.067 ns slow | +0.025 ns fast, +0.070 ns typical, +0.125 ns slow | +0.037 ns fast (port `meas_data[31]`), +0.092 ns typical, +0.149 ns slow | +0.040 ns fast (`u_crossbar_east/g_bank[1].data_route_q[3]` to the scan input of its slice's clock enable register), +0.083 ns typical, +0.102 ns slow (goal +0.027 ns) | +0.032 ns fast (`u_crossbar_west/g_bank[2].write_data_q[30]` to a scan input in the peak tracker), +0.059 ns typical, +0.092 ns slow | +0.043 ns fast (`u_peak/power_q[1][21]` to a scan input of the west crossbar), +0.099 ns typical, +0.193 ns slow (goal +0.027 ns) |
