@@ -70,8 +70,8 @@ the 150 MHz grade at lower power with release 1.3's function, a drop-in replacem
 1.2 and 1.3. Both are commit ec3407a. Their figures are those of the development runs R5 (release
 1.4) and Q3 (release 1.5), each signed off with ``--record``. Release 1.4 was rebuilt byte for
 byte from a clean checkout (run S14) and passed the release bars over that database (run V14).
-Release 1.5 passed the release bars over Q3's database (run V15) but has no rebuild from a clean
-checkout, and it is not signed off, since it misses the power ceiling (below).
+Release 1.5 passed the release bars over Q3's database (run V15), which run B15 rebuilt byte for
+byte from a clean checkout, but it is not signed off, since it misses the power ceiling (below).
 
 What changes at the ports:
 
@@ -167,7 +167,8 @@ Known limits and open items of releases 1.4 and 1.5
   R5's, and was stopped during release 1.5's flow, before its sign-off step. ``signoff run
   --release`` passed over S14's database of release 1.4 (run V14, 33 checks passed) and over Q3's
   database of release 1.5 (run V15, 33 passed), with the figures of R5 and Q3 (Runs of releases
-  1.4 and 1.5, S14, V14 and V15). Release 1.5 has no rebuild from a clean checkout.
+  1.4 and 1.5, S14, V14 and V15). Release 1.5's flow, run alone in S14's clone (run B15),
+  rebuilt its database byte for byte as Q3's.
 * Mutants 3, 23, 30, 97, 99, 107 and 110 survive release 1.4's draw (release 1.1's seven) and 3,
   15, 97, 105, 109 and 110 release 1.5's (105 and 109 are release 1.2's 106 and 109).
   ``make mutant-proofs-repair`` and ``make mutant-proofs-lp-repair`` prove release 1.4's seven and

@@ -175,3 +175,12 @@ was built at commit ec3407a (``runs/repair/release_v15.txt``): ``SIGNOFF PASS rc
 state: the project's bank power figure (98.16 mW) is still over the 88.0 mW ceiling
 (``signoff/pending``, row ``lp-repair-bank-power``). The project's scripts were not run again on
 S14's database of release 1.4, which is byte for byte the one on which they passed in R5.
+
+Run B15 is ``make lp-repair-flow`` in S14's clone after S14 was stopped (commit 5a18685, release
+1.5's flow folder emptied first, an empty HOME). Every database that it wrote from synthesis to the
+last stage came out byte for byte as Q3's, except ``global_route.odb``, which differs from
+Q3's in 386 bytes while the DEF and the route guides written from the two are equal, and the routed
+database after it is equal again (``route.odb`` 91d21139..., ``repair2.odb`` 9f671fe6...,
+``skew.odb`` 4b82b180...). Its final database (7e9c00ec...) equals Q3's, so release 1.5 is rebuilt byte for byte from
+a clean checkout, and V15's verdict holds for that rebuild. B15 was stopped once its final
+database was written, so its GDS, hand-off views, sign-off and project scripts were not run.

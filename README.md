@@ -115,8 +115,9 @@ Open:
   for byte as earlier runs had and was stopped during release 1.5's flow,
   before its sign-off step. Release 1.4's release bars were run by hand over
   S14's database (V14) and release 1.5's over its development database (V15),
-  and both passed; release 1.5 has no rebuild from a clean checkout, and the
-  project's scripts of both releases ran only in R5 and Q3. Their views carry
+  and both passed. Run B15, release 1.5's flow alone in S14's clone, then
+  rebuilt release 1.5 byte for byte as Q3. The project's scripts of both
+  releases ran only in R5 and Q3. Their views carry
   the development runs' verdicts.
 - Release 1.3 meets its setup goal by 3.5 ps (+0.0875 ns against +0.084 ns),
   on lane 0's butterfly sum.
